@@ -1,0 +1,25 @@
+include = "signoff/wdb_bank.limits.toml"
+design = "designs/wdb_bank.json"
+
+[files]
+synth = "build/wdb_bank/1_synth.v"
+def = "build/wdb_bank/final.def"
+gds = "build/wdb_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wdb_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wdb_bank.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
