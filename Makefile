@@ -1,0 +1,16 @@
+# Aktobe-WDB build. Every result lands under build/, which the flow creates.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+BUILD ?= build
+THREADS ?= 4
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/tb.mk
+include model/model.mk
+include scripts/checks.mk
+
+.PHONY: all
+all: flow-all
