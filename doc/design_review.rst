@@ -1,0 +1,152 @@
+=========================
+Aktobe-WDB design review
+=========================
+
+The plan was reviewed twice by reviewers who had no part in it and worked
+concrete cases through it. Each row below is a fault they could show, and
+each was fixed in the plan before the RTL. Runs marked planned do not exist
+yet. The others exist in the benches and models, and this table does not
+record their results. The stimulus and checks of each test are in Aktobe-WDB
+plan, section Review cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A write to bank 3 waits for a credit, and a read of the same line
+       accepted a cycle later overtakes it and returns old data. A
+       configuration packet decoded at T0 would also act ahead of that write.
+     - high
+     - Writes and reads issue in arrival order across both channels, and
+       configuration packets act at issue.
+     - top bench run directed (credit stall), pipeline model
+   * - R2
+     - The pre-chosen entry is allocated in one cycle and still looks free,
+       so a second write in the next cycle takes the same entry and the first
+       line is lost.
+     - high
+     - The chooser takes the lowest free entry other than its current choice
+       and loads only when an allocation used the choice.
+     - bank bench run alloc, top bench run directed, pipeline model
+   * - R3
+     - A result and a release from two banks collide on one bus, a hold
+       inserted after its own release hangs, and a merge and a free in one
+       cycle return a single credit.
+     - high
+     - Separate result, forward and release fields, a two-bit credit, and a
+       read whose entry is freed in its lookup cycle is a miss.
+     - bank bench run sweep, top bench run directed
+   * - R4
+     - A read that misses waits behind a full Req FIFO while a later full
+       write of its line leaves first, so the read returns the newer data.
+     - high
+     - None needed in the design. The order of a Req against writes of its
+       cycle or later is free, stated in Aktobe-WDB interface, and forwards
+       stay exact.
+     - top bench run directed (Req against a later write), message model
+   * - R5
+     - A line waiting for an older SENT entry of its address sits in the
+       single drain register and blocks its bank for about 150 cycles.
+     - medium
+     - Only lines with no live older entry enter the drain register.
+     - bank bench run order, top bench run repeat_line
+   * - R6
+     - After lrst_n an entry is sent again with the same tag, and the late
+       completion of its first send frees it, and later a new line in it.
+     - high
+     - A generation in the RwD tag, advanced at each grant and cleared only
+       while both resets are asserted.
+     - top bench run reset_link, bank bench runs requeue and genclear
+   * - R7
+     - rst_n alone resets only the read side of the completion FIFO, so old
+       completions replay into emptied banks and credits pass ENTRIES.
+     - high
+     - Either reset empties both sides of each crossing FIFO through a
+       handshake, and stale completions fail the state and generation check.
+     - top bench run reset_core (completion crossing sweep)
+   * - R8
+     - lrst_n alone drops the misses waiting in the Req FIFO, and the home
+       agent waits for them for ever.
+     - high
+     - A read stays in the hold table until the link has taken its Req, and
+       reads not taken are pushed again after lrst_n.
+     - top bench run reset_link (Req FIFO full and empty)
+   * - R9
+     - The scan flops have no reset pin, and an entry behind a clock gate
+       that no write opens during reset stays SENT.
+     - medium
+     - Clock gates in front of flops that reset are enabled during reset.
+     - four-state run of the top bench, bank bench run reset
+   * - R10
+     - With the bumps taken as points, the top's IR drop scales to about
+       4.1% against a 1.5% share.
+     - high
+     - The bumps are 16 um pads with sources under each, a dense M8 and M9
+       mesh, and a split of 0.5% in a bank and 2.0% at the top.
+     - static IR drop in sign-off at bank and top (planned)
+   * - R11
+     - An 8-way OR at T2 puts four forward returns and both request buses
+       through the cut beside the middle, 2,755 wires against about 2,000
+       tracks.
+     - high
+     - The returns are chains with one merge stage beside each bank, kept
+       through synthesis and placed by script.
+     - top global route, overflow at the band cuts (planned)
+   * - R12
+     - At 108 x 85 um the bank leaves too little room for its cells at 60%,
+       and with hold buffers it starts near 70%.
+     - medium
+     - The bank is sized from placed cell area, first 115 x 92 um, and
+       ENTRIES is set against placed cells.
+     - early sign-off utilization and floorplan check on the first placed bank
+       (planned)
+   * - R13
+     - 3.6 um SRAM channels have 175 tracks for 206 nets at the north
+       mouth, and hold buffers crowd the same mouths.
+     - medium
+     - 4.4 um channels, one mask net per byte, and forward data taken north
+       over the SRAMs on M5, about 90 nets a mouth.
+     - bank global route, overflow at the channel mouths (planned)
+   * - S1
+     - The link holds RwD A=v0 when a reset of either domain ends. A new
+       write A=v1 leaves at once, and the device may apply v1 before v0.
+     - high
+     - No RwD is granted after a reset until link_clean has been seen high.
+     - top bench runs reset_core and reset_link (old RwD against a new write),
+       message model
+   * - S2
+     - A joint reset clears the generations, line B takes entry 0 with the
+       first generation again, and the late completion of line A frees B.
+     - high
+     - The same link_clean rule, counted only once the completion FIFO is
+       empty. Completions before it find no SENT entry and are dropped.
+     - top bench run reset_both (old completion), message model
+   * - S3
+     - The link takes a Req in the cycles before the link side sees lrst_n,
+       the core does not learn of it, and the Req is sent twice.
+     - high
+     - The link side stops link_req_valid and keeps its count of taken Reqs
+       until the core has captured it and retired those reads.
+     - top bench run reset_link (Req crossing sweep), message model
+   * - S4
+     - The bank fills, the chooser finds nothing and never loads again, so
+       the write after a completion takes a stale choice.
+     - high
+     - The choice has a valid bit, and the chooser also loads whenever the
+       choice is not valid.
+     - bank bench run full, top bench run directed (credit stall), pipeline
+       model
+   * - S5
+     - Constant forwarded reads of a full line keep the read port busy, so
+       no drain loads and a held read does not return.
+     - high
+     - After 8 lost cycles the bank raises rd_throttle and the steering
+       leaves it one free read slot.
+     - bank bench run starve, top bench run directed (forward storm), pipeline
+       model

@@ -1,0 +1,892 @@
+================
+Aktobe-WDB plan
+================
+
+Aktobe-WDB is the CXL.mem write data path of one x16 root port, built on
+ASAP7 for a 952 ps core clock. The home agent sends 64-byte line writes with
+byte enables, at up to one per cycle. We combine them per line in eight banks
+interleaved on address bits [8:6], and send each line to the link layer as an
+M2S RwD once it is full, once it has aged out, or once a read needs it. Host
+reads are looked up in the same banks. A read that hits a full line gets the
+data back at once, a read that hits a partial line waits until that line has
+completed and then leaves as an M2S Req, and a read that misses leaves as an
+M2S Req straight away.
+
+The block has two levels. ``wdb_bank`` is one bank, hardened once and placed
+eight times (``u_bank0`` to ``u_bank7``). ``wdb_top`` holds the banks, the
+steering, the drain arbiter, the hold table, the configuration registers and
+the crossings to the link clock. The ports and registers are specified in
+Aktobe-WDB interface, and this document explains how the design behind them
+works and how big it is.
+
+Bank entries
+============
+
+A bank has ENTRIES entries (24 in the package, any value from 8 to 28 is
+allowed). Each entry holds one line: its tag (address bits [51:9], 43 bits),
+a 64-bit byte mask, a full bit, a poison bit, an age counter, a generation, a
+youngest flag and a link to the next older entry of the same line. The line
+data lives in row ``e`` of the bank's SRAMs, where ``e`` is the entry index,
+and rows ENTRIES to 63 stay unused.
+
+.. list-table:: Entry states
+   :header-rows: 1
+   :widths: 15 85
+
+   * - state
+     - meaning
+   * - FREE
+     - holds nothing and can be allocated
+   * - OPEN
+     - takes further writes of its line (merges)
+   * - CLOSED
+     - waits to drain, no longer takes merges
+   * - SENT
+     - granted to the link as an RwD, waits for its completion
+
+.. list-table:: State transitions
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - from
+     - to
+     - when
+   * - FREE
+     - OPEN
+     - a write allocates the entry and leaves the line partial
+   * - FREE
+     - CLOSED
+     - a write allocates the entry and fills the line, or combining is off
+   * - OPEN
+     - CLOSED
+     - a merge fills the line, the entry's age runs out, a read hits the
+       partial line, a flush arrives, or a younger entry of the line
+       allocates
+   * - CLOSED
+     - SENT
+     - the drain arbiter grants the entry (the generation advances)
+   * - SENT
+     - FREE
+     - a completion arrives with the entry's current generation
+   * - SENT
+     - CLOSED
+     - requeue is asserted (link domain in reset)
+   * - any
+     - FREE
+     - the bank reset
+
+A write looks for the OPEN entry of its line. If there is one, and combining
+is on, the write merges into it. Otherwise it allocates a FREE entry, even
+when CLOSED or SENT entries of the same line exist. The new entry becomes the
+line's youngest, and its older link points at the previous youngest. Only the
+youngest entry of a line takes merges and answers reads, so when combining is
+off and a write allocates behind an OPEN entry of its line, that entry is
+CLOSED in the same cycle.
+
+The age counter of an entry is loaded with AGE_LIMIT when the entry is
+allocated and counts down each cycle while the entry is OPEN. The entry is
+CLOSED when the counter reaches 0, so a line stays OPEN for AGE_LIMIT cycles
+at most (none with AGE_LIMIT = 0), and a new AGE_LIMIT applies to entries
+allocated after it. We keep
+the full bit in a flop rather than reducing the 64-bit mask in the loop, and
+a line that becomes full is CLOSED in the same cycle, and no full line stays
+OPEN.
+
+A CLOSED entry is drainable only when no older entry of its line is still
+live (not FREE). RwDs of one line therefore leave and complete in the order
+the lines were allocated. A line that waits for an older one stays out of the
+drain register and does not block the other lines of its bank.
+
+Pipeline
+========
+
+Latency inside the bank is counted in clk edges from edge 0, the edge at which
+the bank's input flops capture a request. The top drives the bank inputs
+from flops one cycle earlier, and the bank outputs come straight from
+flops, so both sides of the strip-long buses get most of a cycle.
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - stage
+     - place
+     - work
+   * - T0
+     - top, north middle
+     - host input registers with skid, configuration decode
+   * - T1
+     - top, north band
+     - steering register, issue in arrival order, host_wack, broadcast of
+       the write and read buses
+   * - B0
+     - bank, north edge
+     - input registers (edge 0)
+   * - B1
+     - bank
+     - tag compare for the write and the read, youngest-hit select, merge or
+       allocate, forward, hold or miss decision, entry state update
+       (edge 1)
+   * - B2
+     - bank
+     - SRAM write of row, data and mask, or SRAM read launch (edge 2)
+   * - B3
+     - bank
+     - SRAM read data, parity check, forward and drain output registers
+       (edge 3)
+   * - T2
+     - top, middle
+     - last merge stage, forward output register, drain capture into the
+       RwD FIFO
+
+The bank answers a read with its result at edge RES_LAT = 1, and a forward
+of a full line with its data at edge FWD_LAT = 3. A completion frees its entry
+and reports the release at edge REL_LAT = 1. A granted drain drives its return
+at edge 1 after the grant. The north merge chain adds one stage, so a result
+reaches the hold table at edge 2 and a forward reaches host_fwd at edge 4,
+five cycles after the read was issued at T1. A release travels the south
+chain with the same one stage, so it also reaches the hold table at edge 2 of
+its completion.
+
+For example, take a partial write W of line A to bank 3, issued at T1 in
+cycle 10, so that bank 3 captures it at edge 11. In the B1 cycle after edge 11
+the bank finds no OPEN entry of A, allocates the pre-chosen entry 5 as OPEN and
+sets its mask. The SRAM write of row 5 happens at edge 13. A read R of A
+issued in cycle 11 is captured at edge 12, sees entry 5 in its B1 cycle, finds
+it partial, closes it and returns RES_HOLD on entry 5 at edge 13. The hold
+table sees it at edge 14.
+
+B1 is the one loop that must close in one cycle, because a write's state
+update must be seen by the next cycle's read compare. It holds the two 43-bit
+compares over ENTRIES entries, the one-hot youngest-hit select (the youngest
+flag makes the hit one-hot with no priority chain), the decision and the
+update. A write and a read captured at the same edge do not see each other.
+A read captured one edge after a write sees it.
+
+Allocation uses a free entry chosen in the cycle before. The chooser keeps a
+choice and a valid bit. It takes the lowest FREE entry other than the current
+choice, and it loads in any cycle in which an allocation used the choice and
+in any cycle in which the choice is not valid. Two allocations in consecutive
+cycles therefore get different entries, and a bank that has filled up
+recovers its choice in the cycle after a completion frees an entry. A freed
+entry's credit reaches the steering at least two cycles later, so the choice
+is always valid by the time the next allocating write arrives.
+
+SRAM ports
+----------
+
+Each SRAM has one write port and one read port. B2 uses the write port for
+the write captured at the previous edge. The read port serves forwards first,
+because their latency is fixed, and drain loads take the cycles that no
+forward uses. A row is never read and written at one edge. A forward reads
+only a full line, which is CLOSED or SENT and takes no writes, and a line that
+a write has closed is read for its drain only after that write has reached
+the SRAM.
+
+Constant reads of a full line would otherwise hold the read port for ever. So
+when the drain has waited for the read port for 8 cycles in a row, the bank
+raises rd_throttle. The steering then issues no read to that bank, the read
+port gets a free cycle for the drain load, and the bank lowers rd_throttle
+when the load has launched. Reads already issued when rd_throttle rose still
+arrive, which is why the bank keeps it high until the load is on its way.
+
+Order
+=====
+
+The steering issues writes and reads in arrival order across both channels,
+one write and one read at most in each cycle. A read and a write accepted in
+the same cycle are ordered read first, so the read does not see that write. A
+read accepted after a write is issued no earlier than the cycle after that
+write, and a read therefore waits behind an earlier write that is waiting for
+a credit. Configuration packets take the write slot of their cycle and act at
+issue, in order with the writes.
+
+A forwarded read sees exactly the writes accepted before its cycle. A read
+that leaves as a Req (a miss, or a hold that was released) sees all writes
+accepted before its cycle, because all older entries of its line have
+completed at the device by the time its Req can leave. It may or may not also
+see writes accepted in its cycle or later, because the link orders Req and RwD
+independently of each other. The home agent does not write a line that it is
+reading, so we leave that order free.
+
+Credits
+=======
+
+The top keeps a credit count for each bank, ENTRIES after rst_n. Issuing a
+write to a bank spends one. Each cycle the bank returns on credit[1:0] one
+credit for a write that merged instead of allocating and one for an entry
+that a completion freed, so a merge and a free in the same cycle return two. At all
+times the credits held by the top plus the live entries of the bank, with the
+writes and returns in flight counted, equal ENTRIES. A write whose bank has no
+credit waits at the steering, and everything accepted after it waits with it.
+
+Hold table
+==========
+
+The hold table has 16 slots. Each bank read is given a slot at issue and
+sends the slot number with it to the bank. The bank's result then decides
+what happens to the slot. Configuration reads take no slot. One of them is in
+flight at a time, and the steering holds the next until its answer has left.
+
+.. list-table:: Read results
+   :header-rows: 1
+   :widths: 15 85
+
+   * - result
+     - slot
+   * - RES_FWD
+     - freed when the forward leaves on host_fwd
+   * - RES_MISS
+     - pushed to the Req FIFO and kept until the link has taken the Req
+   * - RES_HOLD on entry e
+     - waits for the bank's release of entry e, then pushed like a miss
+
+Misses and released reads go to the Req FIFO one per cycle. Because a result
+and a release travel with equal latency, a release always reaches the table
+after the hold that it answers, and a read whose entry is freed in its
+lookup cycle comes back as a miss. host_rd_ready is low unless the table has
+room for all reads in flight.
+
+Drain
+=====
+
+The bank loads its next drainable line into its drain register through the
+SRAM read port, checks the parity of the bytes in its mask and raises drn_req
+(a level). The bank picks among drainable lines round robin over the entry index.
+The top's arbiter grants one bank per cycle, round robin, while the RwD FIFO
+has room for all grants in flight. It never grants a bank in the two cycles
+after granting it, which gives the bank time to lower drn_req or load its next
+line. The grant is a one-cycle pulse on drn_gnt. At edge 1 after it the entry
+becomes SENT, its generation advances and the drain return drives drn_valid
+with the line for one cycle. drn_req drops at edge 1 unless the next line is
+already loaded.
+
+The forward, result, release and drain returns are OR chains. Beside each
+bank's pins a merge stage (kept through synthesis) gates the bank's fields
+with their valid and ORs them into the passing bus, banks 0 to 3 chaining east
+and banks 7 to 4 west to the middle, where T2 ORs the two halves. The chain is
+legal because at most one bank drives each return in a cycle: the steering
+issues one read per cycle, the arbiter grants one bank per cycle, and one
+completion per cycle is routed to the banks.
+
+RwD tag and generation
+======================
+
+The RwD tag is {generation, bank, entry}, with GEN_W = 16 − 3 − ENTRY_W bits of
+generation (8 bits for 24 entries). An entry advances its generation at
+each grant. A completion frees an entry only if the entry is SENT and the
+generation in the tag matches. Any other completion is dropped and counted.
+The generations are not reset by rst_n. They clear only while both resets are
+asserted, so that a completion from before a reset of one domain cannot
+free a later send of the same entry.
+
+Configuration
+=============
+
+Configuration packets arrive on the host write channel with cfg = 1. The
+address field selects a register and data[63:0] holds the value. A read with
+cfg = 1 is answered on host_fwd in the slot that a forward issued in the same
+cycle would take. The registers are CTRL (combine enable, flush, parity error
+injection), AGE_LIMIT and three saturating counters of parity errors, poisoned
+lines and dropped completions. Their layout is in Aktobe-WDB interface,
+section Configuration registers. The top sends combine, inject and the age
+limit to all banks as static levels, and a flush as a one-cycle pulse that
+travels with the write bus, so it closes the lines of all writes issued
+before it and none issued after it.
+
+Parity and poison
+=================
+
+SRAM 8 of each bank holds one even parity bit for each of the line's 64
+bytes. A write stores the parity of the bytes it writes, or its complement
+while parity error injection is on. Each SRAM read, for a forward or for a
+drain load, checks the parity of the bytes in the line's mask. Bytes outside
+the mask hold stale data from earlier lines and are not checked. A mismatch
+sets the line's poison bit and the poison of the forward or RwD that carries
+the data, and pulses ev_parity once for that read.
+
+Poison is set on a line by a write with poison = 1 and by a parity error, and
+stays until the entry is freed. The forward and the RwD carry it. A drain with
+poison set pulses ev_poison, so a line that is sent twice after a link reset
+counts twice.
+
+Resets
+======
+
+rst_n resets the core domain and lrst_n the link domain. Both are active low
+and asynchronous at the pins. Each is synchronized by two flops into every
+domain that it resets and then acts as a synchronous reset, because the kit's
+scan flops have no asynchronous reset. Clock gates in front of flops that
+reset are enabled while the reset is asserted, so that those flops see it. The banks receive the core reset from the top, already synchronized, and
+generation flops clear on gen_clear, which the top drives while both resets
+are asserted.
+
+Each crossing FIFO has two sides, and either reset empties both. Both pin
+resets are synchronized into both clocks, so each side sees both resets
+through its synchronizers and freezes at once. The link side stops its ports but keeps its
+pointers. Once the resets are released, the core side runs a
+request/acknowledge handshake with the link side, through two-flop
+synchronizers in each direction. It waits until it sees the link side frozen,
+captures the link side's count of taken Reqs and retires those reads, empties
+the core sides and asks the link side to empty its sides. When that is
+acknowledged, it lowers its request and waits for the link side to lower its
+levels too. Each side runs again only when the handshake is back at rest, and
+no port accepts a transfer while the logic behind it is in reset or in this
+handshake.
+
+.. list-table:: What each reset does to each unit
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - unit
+     - rst_n alone
+     - lrst_n alone
+     - both
+   * - host input and steering
+     - emptied, credits set to ENTRIES
+     - keep working
+     - as rst_n
+   * - configuration registers
+     - reset values
+     - kept
+     - reset values
+   * - hold table
+     - emptied, reads in flight are lost
+     - retires reads whose Req the link took, pushes the others again
+     - emptied
+   * - banks
+     - all entries FREE, outputs 0, generations kept
+     - SENT entries go back to CLOSED (requeue), writes keep merging
+     - all entries FREE, generations cleared
+   * - drain arbiter
+     - no grant until link_clean is seen high
+     - no grant during requeue, then none until link_clean is seen high
+     - as rst_n
+   * - RwD, Req and completion FIFOs
+     - both sides emptied
+     - both sides emptied
+     - both sides emptied
+   * - link output registers
+     - valids low during the handshake
+     - valids low
+     - valids low
+
+rst_n alone loses the buffered lines, because the host side is reset with it.
+lrst_n alone loses nothing that was accepted. Each line that was granted and
+not completed goes back to CLOSED and drains again in its original order, and
+each read whose Req the link had not taken is pushed again.
+
+After any reset the arbiter grants nothing until it has seen link_clean high
+through its synchronizer. The link layer asserts link_clean when it holds no
+RwD from this port that has neither completed nor been discarded, and no
+completion of one is still to come. Without this rule an RwD sent before a
+reset could land after a newer RwD of the same line, and after a joint reset
+an old completion could match a cleared generation and free a new line.
+Completions that arrive before link_clean find no SENT entry and are dropped.
+
+A completion that the block took just before link_clean rose is still in the
+completion FIFO when link_clean arrives, and if it reached its bank after the
+first new grant, it could free a new line whose generation matches after a
+joint reset. So the arbiter counts link_clean as seen only in a cycle in
+which the synchronized link_clean is high and the completion FIFO is empty.
+For that check to hold, link_clean must pass at least one more lclk register
+before its synchronizer than a taken completion passes before the FIFO's write
+pointer moves, so that the pointers of all completions taken before link_clean
+rose have crossed by the time link_clean is seen. A completion popped in that
+cycle reaches its bank before any new grant can make an entry SENT.
+
+On lrst_n the link side stops link_req_valid first, and keeps its count of
+taken Reqs until the core side has captured it through the handshake and
+retired those reads. A Req that the link took in the cycles before the link
+side saw its reset is thus not sent again, and one that it did not take is
+not lost.
+
+Reset lengths
+-------------
+
+A two-flop synchronizer passes a level change within three cycles of its
+receiving clock, counting a change that arrives just after an edge. The
+handshake runs after the release, so it sets the time to recover but not the
+minimum length. While the pin is low, the reset only has to reach each
+domain and act there, and a joint reset must also clear the generations.
+
+.. list-table:: What a reset must do while its pin is low
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - path
+     - cycles
+     - time
+   * - either reset to the core logic (synchronizer, one edge)
+     - 4 clk
+     - 3.81 ns
+   * - either reset to the link logic (synchronizer, one edge)
+     - 4 lclk
+     - 4.00 ns
+   * - joint reset to the generations (synchronizer, gen_clear register,
+       bank pin register, one edge)
+     - 6 clk
+     - 5.71 ns
+
+The longest path needs 5.71 ns, less than 6 lclk cycles. We set the minimum at
+16 lclk cycles (16 ns) for rst_n alone, for lrst_n alone, and for the overlap
+of both when they are asserted together. The spare 10 cycles leave room for
+repeater registers on the 500 um reset runs to the banks if timing needs
+them, and a longer reset costs nothing. Both clocks must run during a
+reset.
+
+The recovery is longest for lrst_n alone with the Req FIFO full of taken Reqs,
+because the core side then retires eight reads, one per cycle, before it asks
+the link side to clear.
+
+.. list-table:: Recovery after lrst_n, worst case
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - step
+     - clk cycles
+     - lclk cycles
+   * - release reaches the core side
+     - 3
+     -
+   * - link side seen frozen, its count settles
+     - 2
+     -
+   * - taken reads retired
+     - 8
+     -
+   * - clear request raised
+     - 1
+     -
+   * - request reaches the link side
+     -
+     - 3
+   * - link sides emptied, acknowledge raised
+     -
+     - 2
+   * - acknowledge reaches the core side
+     - 4
+     -
+   * - request lowered
+     - 1
+     -
+   * - low request reaches the link side, link side runs and lowers its
+       levels
+     -
+     - 5
+   * - low levels reach the core side, core side runs
+     - 4
+     -
+   * - total
+     - 23 (21.9 ns)
+     - 10 (10.0 ns)
+
+The sum is 31.9 ns. The link ports open when the link side runs. The host
+ports open as soon as the core reset is released after rst_n, and stay open
+through lrst_n alone. Each port therefore accepts again within 40 cycles of
+its clock after its reset pin rises. The arbiter grants only after the
+core side runs and link_clean has been seen. The first reset after power-up
+must be a joint one, because only that clears the generations.
+
+Sizes and margins
+=================
+
+Throughput
+----------
+
+A line lives about 195 core cycles from its write to the return of its
+credit, when the link returns each completion 160 lclk cycles after taking the
+RwD.
+
+.. list-table:: Lifetime of a full line
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - clk cycles
+   * - issue to allocation (T1, B0, B1)
+     - 2
+   * - closed at once, drain register loaded (B2, B3)
+     - 3
+   * - request, grant and drain return
+     - 2
+   * - merge chain, T2 capture, FIFO write
+     - 2
+   * - RwD FIFO crossing and link output register (5 lclk)
+     - 5
+   * - link to completion (160 lclk)
+     - 168
+   * - completion FIFO crossing
+     - 5
+   * - routing to the bank, release in B1
+     - 3
+   * - credit return to the steering
+     - 3
+   * - total, about
+     - 193
+
+With some arbitration wait we take 195 cycles. Eight banks of ENTRIES entries
+then sustain 8 × ENTRIES / 195 lines per cycle, and the link caps the rate at
+one RwD per lclk cycle, 952 / 1000 = 0.95 lines per core cycle. The target is
+0.9 full-line writes per cycle at 24 entries and scales as 0.9 × ENTRIES / 24
+below 24.
+
+.. list-table:: Expected rate against target
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ENTRIES
+     - 8 × ENTRIES / 195
+     - expected (capped)
+     - target
+   * - 8
+     - 0.33
+     - 0.33
+     - 0.30
+   * - 16
+     - 0.66
+     - 0.66
+     - 0.60
+   * - 22
+     - 0.90
+     - 0.90
+     - 0.83
+   * - 24
+     - 0.98
+     - 0.95
+     - 0.90
+   * - 28
+     - 1.15
+     - 0.95
+     - 0.90
+
+The margin is about 5% at 24 entries and 9% at 8. The sign-off goal holds the
+figure at 0.9, which needs ENTRIES of 22 or more.
+
+The completion FIFO must take one completion per lclk cycle. Its pointer
+round trip (write, three clk edges to see it, one to read, three lclk edges to
+see the freed place) is about 8 lclk cycles, so we make it 16 deep. Reqs are
+far rarer than RwDs, and the Req FIFO is 8 deep. The RwD FIFO is 64 deep, the
+depth of its SRAMs, far more than the round trip.
+
+Bank
+----
+
+The nine SRAMs (fakeregfile_64x64, 8.36 × 28 um) stand in one row with a
+4.4 um channel on the west side of each, so the row is 9 × (8.36 + 4.4) =
+114.8 um long and sets the bank width at 115 um. The height follows from the
+placed cell area at 60% utilization. Our first estimate is 27,500 cells a bank,
+6,000 of them scan flops at 0.365 um² (SDFHx1) and the rest at 0.135 um² on
+average with padding and hold buffers, so 2,190 + 2,900 = 5,090 um² of cells.
+At 60% that needs 8,480 um², and with the SRAMs' 2,110 um² the bank is
+10,590 um², 92 um high. The first synthesis and placement reset these
+figures, and ENTRIES is then set so that the placed total, hold buffers
+included, comes nearest 260,000 cells.
+
+Each SRAM channel carries the nets of the SRAM east of it. For SRAMs 0 to 7
+the north mouth carries 64 data, 8 mask (one net per byte drives its eight
+mask pins), 12 address, 2 enable and 2 clock nets, about 90 in all, because
+the forward data goes north over the SRAMs on M5 from the read register south
+of the row. SRAM 8 takes a separate mask bit for each byte, so its mouth
+carries about 140. A 4.4 um channel has 122 M3 tracks (0.036 um pitch) and 91
+M5 tracks (0.048 um pitch), about 190 after the supply straps and the clock,
+so the busiest mouth is at about 75%. Over the SRAMs themselves, which block
+only M1 to M4, the 515 forward wires have about 1,500 M5 tracks
+(9 × 8.36 um at 0.048 um) less the supply straps.
+
+Bands
+-----
+
+East-west buses run in the bands on M4 (0.048 um pitch) and M6 (0.064 um
+pitch), both horizontal in the kit, which gives 20.8 + 15.6 = 36.4 tracks per
+um of band height. M2 stays with the band's cells, and M7 (vertical) is
+the only layer that can cross a bank.
+
+The north band is sized by the cut beside the middle, where one half of the
+band carries the whole write bus (620 shared wires, 11 configuration wires
+and 4 write valids), the read bus (47 shared wires and 4 valids), one half's
+forward and result chain (530 wires), 4 throttles and the four banks' scan and
+reset wires (34). That is about 1,250 wires. At 55 um the band has 2,000
+tracks, so the cut is at 63%. Below 70%, which we keep for vias and detours
+down to the bank pins, the band could shrink to 49 um, and the remaining 6 um
+is for the steering cells and the via stacks of the supply.
+
+The south band carries at the same cut the drain chain (635 wires), the
+release chain (6), the completion bus (13 shared wires and 4 valids), and
+four banks' credits, events, requests and grants (28), about 690 wires
+against 1,640 tracks at 45 um (42%). Its height is set by the row of ten RwD
+FIFO SRAMs at its middle (28 um tall) and the link registers and arbiter next
+to them, not by its tracks.
+
+Strip
+-----
+
+Eight banks of 115 um with seven 10 um channels give 990 um, and the bands and
+the bank row give 55 + 92 + 45 = 192 um. The strip is then about 990 × 192 um
+(0.19 mm², a 5.2 to 1 outline). These are first figures and follow the bank
+size when the first placement resets it.
+
+Floorplan
+=========
+
+The die is a 5:1 strip with the home agent north and the link layer south.
+The eight banks stand in one row, ``u_bank0`` at the west, with 10 um channels
+between them (12 um at most). The north band holds the write and read buses,
+the forward and result chain and the steering at its middle, and the south
+band holds the drain and release chain, the arbiter, the ten RwD FIFO SRAMs
+and the link ports at its middle. The merge stages ``u_merge_north0`` to
+``u_merge_north7`` and ``u_merge_south0`` to ``u_merge_south7`` are placed by
+script beside each bank's north and south pins. Host ports lie on the north
+edge, with clk, rst_n, scan_en and the scan ports at its middle, and the link
+ports, lclk and lrst_n lie at the middle of the south edge.
+
+In a bank the nine SRAMs stand in one row across the middle, oriented so that
+their pins face west into the 4.4 um channels. Input registers, tag CAM and
+entry state lie north of the row, and the read path, drain register and
+forward register south of it. The bank's pins are on M3 and M5. The north edge
+has the write and read inputs, the configuration levels, the results, the
+forward return, rd_throttle, clock, reset and scan (about 1,220 pins). The
+south edge has the drain, grant, requeue, gen_clear, completion, release,
+credit and event pins (about 665). The north edge offers 3,190 M3 and 2,390
+M5 tracks, so its pins use about a fifth of them. Pins follow the order of the
+top's buses.
+
+Banks route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
+
+Power
+=====
+
+A bank's grid uses M1 and M2 rails with M5 and M6 straps and has its supply
+pins on M6. M5 straps run over each SRAM's M4 supply pins. The top's grid is
+a dense M8 and M9 mesh that reaches the banks' M6 pins through M7 vias placed
+clear of the reserved M7 tracks. The chip feeds the M9 straps at its bumps,
+16 um pads 50 um apart on each rail, and the points under each pad are the
+top's power sources.
+
+The bank row draws about 5 W/mm², the SRAMs at 2.5 mW each and the logic, so a
+bump feeds about 2,500 um² × 5 W/mm² = 12.5 mW, or 20 mA at 0.63 V. The static
+drop allowed per rail is 2.5% of the supply, and since the drops of the two
+levels add, we split it as 0.5% in a bank (M6 pins down to the rails, a short
+path) and 2.0% at the top (bump down to the bank pins, where most of the path
+lies).
+
+Clocks
+======
+
+clk (952 ps) drives the host ports, the steering, the banks, the arbiter and
+the core sides of the crossings. lclk (1000 ps) drives the link ports and
+the link sides. The two are asynchronous. In the shift mode both
+run at 10 ns with scan_en at 1.
+
+clk enters at the north middle. Its top tree runs on M6 and M7 to the eight
+bank clock pins and the top's registers, and is balanced to the bank's
+insertion delay, which we take from the bank's timing model. Each bank has a
+separate tree on M5 and M6. lclk has a small tree at the south middle. Per-entry
+registers and wide pipeline stages are gated by ICG cells (ICGx2), whose test
+enable is scan_en.
+
+Scan
+====
+
+Each bank has four chains (scan_in[3:0], scan_out[3:0], scan_en), about 1,500
+flops each for 6,000 flops, so a load takes about 15 us at 100 MHz. The flops of the
+top level form four more chains, three on clk (32 to 34) and one on lclk (35),
+so no chain changes clock. Bank b uses chains 4b to 4b + 3, and all 36 reach
+the top's ports. No chain ends on the first stage of a synchronizer. Chains
+are stitched by location in the layout, and the RTL ties scan_out to 0.
+
+Manufacturability rules
+=======================
+
+The product's rules apply at both levels:
+
+* Clock nets from the root to the inputs of the last buffer stage route on M6
+  and M7 at the top and on M5 and M6 in a bank.
+* Every cell with six or more signal pins gets one site (0.054 um) of padding
+  on each side. AO222x2 (seven signal pins) is padded and NAND2 is not.
+* Every fourth M7 track over the top (0.256 um apart at the 0.064 um pitch)
+  and every eighth M6 track over each bank (0.512 um apart) stay empty for
+  the chip's routes. The top keeps three quarters of its M7 and a bank
+  seven eighths of its M6.
+
+One script derives these settings from the installed kit at build time
+(layers, pitches and offsets from the technology LEF, signal pin counts from
+the cell LEFs), and the flow applies them at both levels. A second script
+reads each routed database and fails on any exception: a clock segment off
+its layers, a padded cell with a neighbour inside its padding, or a wire on a
+reserved track.
+
+Verification
+============
+
+The specification and a reference model of the block at its ports come
+before the RTL. The top testbench is written from this specification by
+someone other than the RTL's author and uses the reference model. Bench runs
+are named by their test, and each ends in a pass or fail line. The layout
+runs are planned.
+
+.. list-table:: Bench and flow runs
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - what it checks
+   * - bank bench, run random
+     - merges, partial and full lines, reads hitting full, partial and
+       missing lines, ages, flush, combining off, parity injection and
+       poison, against the bench's model of the entries, at the bank
+       latencies
+   * - bank bench, runs nocombine, alloc, sweep, order, full and starve
+     - combining off, and the bank cases of the review table below
+   * - bank bench, runs requeue, genclear and reset
+     - SENT entries drain again in order after requeue with the old
+       completion dropped, generations kept by rst_n and cleared by
+       gen_clear, and all entries FREE with all credits usable after a reset
+       in mid-traffic
+   * - top bench, runs random_wide, random_narrow and random_config
+     - writes, partial writes, reads, poison and configuration against the
+       reference model, with the order rules of Aktobe-WDB interface
+   * - top bench, run workload
+     - one full-line write offered per cycle to consecutive lines,
+       link_rwd_ready high, completions 160 lclk cycles after each RwD.
+       Prints FIGURE writes_per_cycle and fails below 0.9 × ENTRIES / 24
+       (ENTRIES taken at most 24). Its activity feeds the power analysis.
+   * - top bench, run repeat_line
+     - every 50th write repeats a line written 40 writes earlier, with the
+       same rate check
+   * - top bench, runs reset_core, reset_link and reset_both
+     - each reset alone in mid-traffic with an access in the first cycle
+       after it ends, resets of the minimum length alone and together from a
+       random start state, and reset starts swept over each cycle of an
+       RwD's and a completion's crossing
+   * - top bench, run directed
+     - the top cases of the review table below, registers and line closing
+   * - four-state simulation, run short of the top bench
+     - no control output is unknown after a joint reset from power-up
+   * - scan shift simulation
+     - a pattern shifted through each chain of the routed netlists
+   * - top and bank global route
+     - M4 and M6 overflow at the band cuts, M3 and M5 overflow at the SRAM
+       channel mouths
+
+Throughout the top bench, each accepted read tag must leave exactly once,
+on host_fwd or on link_req. The data of each forward and the device's final
+memory must match the reference model, RwDs of one line must leave in order,
+and no port may accept a transfer while the logic behind it is in reset.
+After each reset a bank must take ENTRIES writes of new lines with no
+completion returned, and no more.
+
+Review cases
+------------
+
+Each case of Aktobe-WDB design review has a directed test or a run.
+
+.. list-table:: Test plan for the review cases
+   :header-rows: 1
+   :widths: 10 90
+
+   * - case
+     - test
+   * - R1
+     - Top bench. Hold completions until bank 3 has no credit, write line A
+       of bank 3, read A in the next cycle, send a CTRL flush after it, then
+       release the completions. The read must see the write and the flush
+       must act after it.
+   * - R2
+     - Bank bench. Two misses to one bank in consecutive cycles. The two RwDs
+       carry different entries and both lines arrive intact. An assertion
+       checks that each allocated entry was FREE.
+   * - R3
+     - Bank and top benches. A read of a partial line swept over ±3 cycles of
+       its entry's completion, and a merge in the cycle of a free. All holds
+       are released, and credits plus live entries equal ENTRIES.
+   * - R4
+     - Top bench. link_req_ready low for 30 cycles, a read that misses on
+       line A, then a full write of A. The checker accepts exactly the two
+       outcomes, the Req before or after the RwD.
+   * - R5
+     - Top bench, repeated-line workload, and a bank bench run in which a line
+       waiting behind an older SENT entry of its line does not delay other
+       lines' drains.
+   * - R6
+     - Top bench with a link model that is not reset. lrst_n of minimum
+       length started in each cycle of a completion's wait. The stale
+       completion is dropped, DROPPED_COMPLETIONS counts it, and after the
+       reset the bank again takes ENTRIES new lines with no completion.
+   * - R7
+     - Top bench. rst_n alone started in each cycle of a completion's
+       crossing, with the completion FIFO partly full, and the bank fill
+       check of R6.
+   * - R8
+     - Top bench. lrst_n with the Req FIFO full and with it empty. Each
+       accepted read tag leaves on link_req or host_fwd.
+   * - R9
+     - Four-state simulation from power-up, and a bank bench assertion that
+       all entries are FREE in the first cycle after any reset.
+   * - R10
+     - Static IR drop in sign-off at the bank and at the top, with the bump
+       pads as the top's sources, against 0.5% and 2.0%.
+   * - R11
+     - Global route of the first placed top, overflow on M4 and M6 at the cuts
+       between banks.
+   * - R12
+     - Early sign-off utilization and the floorplan check on the first placed
+       bank.
+   * - R13
+     - Global route of the bank with its SRAM row placed, overflow on M3 and
+       M5 at the channel mouths.
+   * - S1
+     - Top bench. The link takes an RwD of line A and delays its completion.
+       rst_n alone (and in a second run lrst_n alone) of minimum length, then
+       a new write of A. No RwD leaves before link_clean is high, and the
+       device does not apply the old RwD after the new one.
+   * - S2
+     - Top bench. Line A leaves, both resets of minimum length, line B takes
+       the same entry, and A's completion arrives. B is not freed by it, and
+       a read of B is forwarded or held, not sent as a Req before B's RwD
+       has completed.
+   * - S3
+     - Top bench. lrst_n falls in each lclk cycle around a Req taken by the
+       link. Each host tag leaves on link_req at most once, and all reads
+       are answered.
+   * - S4
+     - Bank bench. Fill all ENTRIES entries, complete one line, write a new
+       line. It takes the freed entry. Top bench does the same through one
+       bank.
+   * - S5
+     - Bank and top benches. Constant reads of full line B with line A
+       waiting to drain and a read of partial line P held. rd_throttle rises,
+       A, B and P drain, and the held read leaves as a Req.
+
+Protocol models
+===============
+
+Two Murphi models check the protocol before the entry control's RTL is
+written, at the smallest size at which requests collide. ``make model`` runs
+them outside CI.
+
+The message model (model/messages.m) covers host writes and reads, RwDs,
+Reqs, completions, rst_n alone, lrst_n alone, both together and link_clean,
+with two lines sharing one bank of two entries, two generations, two bytes a
+line and two hold slots. A message that a state does not expect is an error.
+It checks ownership (an entry is freed only by its own completion), data
+(the device ends with the last acknowledged write of each line, and a forward
+returns exactly the writes accepted before it), order (RwDs of one line complete in order, and no
+RwD from before a reset lands after a newer one) and deadlock (each accepted
+read is answered once, and no Req is sent twice after lrst_n).
+
+The pipeline model (model/pipeline.m) follows one bank and the top's
+steering, credits and hold table cycle by cycle, with all their tables: entry
+state, mask, full bit, older links, generations, the allocation chooser with
+its valid bit, the credits, the drain register and the hold table. It has two
+lines, two entries, two generations, two bytes a line, two hold slots and a
+steering queue of two, and it cuts the rd_throttle wait from 8 cycles to 2. It
+has only the stalls and bypasses stated here (the credit stall with in-order
+issue, the chooser, separate result and release returns with the two-bit
+credit, the drain register rule, rd_throttle and the miss on a same-cycle
+free). It leaves the resets to the message model. It checks that forwards and
+Req answers equal the accepted writes, that two RwDs of one line are never
+outstanding together, that no row is read and written at one edge, that
+credits plus live entries equal ENTRIES, that a write holding a credit always
+finds a chosen entry and that entry was FREE, that the drain register waits a
+bounded time for the read port, and that all holds are released.
