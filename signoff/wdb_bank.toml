@@ -23,3 +23,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The bank's pins are flops, so the top's buses take 60% of the period outside them.
+[[timing.port]]
+name = "*"
+input_pct = [5, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

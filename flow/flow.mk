@@ -1,0 +1,155 @@
+# Layout flow: synthesis, floorplan, scan, power grid, placement, global-route trial and the
+# bank's abstract. Each stage saves its database under $(BUILD)/LEVEL/ and is redone only when
+# the hash of its inputs changes (flow/stamp.sh).
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(FLOW_PLATFORM)/lib/NLDM
+KIT_LEF := $(FLOW_PLATFORM)/lef
+
+# slow corner libraries, LVT first
+kit_ss_libs = $(KIT_LIB)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+FLOW_LIBS := $(call kit_ss_libs,LVT) $(call kit_ss_libs,SLVT)
+FLOW_CELL_LEFS := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+SRAM_LIB := $(KIT_LIB)/fakeregfile_64x64.lib
+SRAM_LEF := $(KIT_LEF)/fakeregfile_64x64.lef
+
+# Cells kept out: the fractional cells (as the kit's flow does, for pin access), DFFHQx4
+# (no scan twin), scan flops and clock gates (placed by the RTL and the scan stage only).
+# SLVT is held back in synthesis and left to timing repair, to stay under the 25% cap.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*
+SYNTH_LIBS := $(FLOW_LIBS)
+SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+FLOW_RULES := $(BUILD)/rules/rules.tcl
+FLOW_SIGNAL_LAYERS := M2-M6
+
+export FLOW_PLATFORM FLOW_LIBS FLOW_CELL_LEFS FLOW_DONT_USE FLOW_RULES FLOW_SIGNAL_LAYERS
+
+.PHONY: FORCE
+FORCE:
+
+# manufacturability rules, from the kit
+$(BUILD)/rules/stamp: FORCE
+	@STAMP_SETTINGS='$(FLOW_PLATFORM) $(FLOW_CELL_LEFS)' flow/stamp.sh $@ flow/rules/derive.tcl \
+	  $(KIT_LEF)/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS) $(FLOW_PLATFORM)/openRoad/make_tracks.tcl
+
+$(FLOW_RULES): $(BUILD)/rules/stamp
+	RULES_OUTPUT=$@ $(PNR) -log $(BUILD)/rules/derive.log flow/rules/derive.tcl > /dev/null
+	@tail -1 $(BUILD)/rules/derive.log
+
+# The rules check must fail on a layout that holds one exception of each kind.
+.PHONY: rules-test
+rules-test: $(FLOW_RULES)
+	@if FLOW_ROLE=partition FLOW_INPUT=tests/cases/rules_bad.def FLOW_MACRO_LEFS= \
+	  CHECK_REPORT=$(BUILD)/rules/rules_bad.txt \
+	  $(PNR) -log $(BUILD)/rules/rules_bad.log flow/rules/check.tcl > /dev/null 2>&1; then \
+	  echo "rules-test: the check passed a bad layout"; exit 1; fi
+	@for kind in clock_layer padding reserved_track; do \
+	  grep -q "^exception: $$kind " $(BUILD)/rules/rules_bad.txt || { echo "rules-test: $$kind missed"; exit 1; }; \
+	done
+	@echo "rules-test: every kind of exception found"
+
+# Stage template. $(1) is the level, which sets LEVEL_ROLE (partition or top), LEVEL_SCRIPTS
+# (its folder of floorplan.tcl and pdn.tcl), LEVEL_ENV (settings of its own scripts) and the
+# synthesis variables of tools/tools.mk.
+define flow_level
+$(1)_OUT := $(BUILD)/$(1)
+$(1)_RUN = FLOW_LEVEL=$(1) FLOW_ROLE=$$($(1)_ROLE) FLOW_TOP=$$($(1)_TOP) FLOW_RESULTS=$$($(1)_OUT) \
+  FLOW_SDC=$$(firstword $$($(1)_SDC)) FLOW_MACRO_LIBS='$$($(1)_BLACKBOX_LIBS)' \
+  FLOW_MACRO_LEFS='$$($(1)_MACRO_LEFS)' $$($(1)_ENV)
+
+$$($(1)_OUT)/stamps/synth: FORCE
+	@STAMP_SETTINGS='$$($(1)_TOP) $$($(1)_BLACKBOXES) $$($(1)_KEEP) $$($(1)_RESETS) $$(SYNTH_LIBS) $$(SYNTH_DONT_USE)' \
+	  flow/stamp.sh $$@ $$($(1)_RTL) $$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_BLACKBOX_LIBS) tools/synth.tcl
+
+$$($(1)_OUT)/stamps/floorplan: $$($(1)_OUT)/1_synth.v $$(FLOW_RULES) FORCE
+	@STAMP_SETTINGS='$$($(1)_ENV) $$(FLOW_DONT_USE) $$(FLOW_SIGNAL_LAYERS)' flow/stamp.sh $$@ \
+	  $$($(1)_OUT)/stamps/synth $$(FLOW_RULES) flow/setup.tcl $$(wildcard $$($(1)_SCRIPTS)/floorplan.tcl $$($(1)_SCRIPTS)/pins.tcl)
+
+$$($(1)_OUT)/2_floorplan.odb: $$($(1)_OUT)/stamps/floorplan
+	$$($(1)_RUN) FLOW_NETLIST=$$($(1)_OUT)/1_synth.v FLOW_OUTPUT=$$@ \
+	  $$(PNR) -log $$($(1)_OUT)/2_floorplan.log $$($(1)_SCRIPTS)/floorplan.tcl > /dev/null
+
+$$($(1)_OUT)/stamps/scan: $$($(1)_OUT)/2_floorplan.odb FORCE
+	@flow/stamp.sh $$@ $$($(1)_OUT)/stamps/floorplan flow/scan.tcl
+
+$$($(1)_OUT)/3_scan.odb: $$($(1)_OUT)/stamps/scan
+	$$($(1)_RUN) FLOW_INPUT=$$($(1)_OUT)/2_floorplan.odb FLOW_OUTPUT=$$@ \
+	  $$(PNR) -log $$($(1)_OUT)/3_scan.log flow/scan.tcl > /dev/null
+
+$$($(1)_OUT)/stamps/pdn: $$($(1)_OUT)/3_scan.odb FORCE
+	@flow/stamp.sh $$@ $$($(1)_OUT)/stamps/scan $$($(1)_SCRIPTS)/pdn.tcl
+
+$$($(1)_OUT)/4_pdn.odb: $$($(1)_OUT)/stamps/pdn
+	$$($(1)_RUN) FLOW_INPUT=$$($(1)_OUT)/3_scan.odb FLOW_OUTPUT=$$@ \
+	  $$(PNR) -log $$($(1)_OUT)/4_pdn.log $$($(1)_SCRIPTS)/pdn.tcl > /dev/null
+
+$$($(1)_OUT)/stamps/place: $$($(1)_OUT)/4_pdn.odb FORCE
+	@flow/stamp.sh $$@ $$($(1)_OUT)/stamps/pdn flow/place.tcl
+
+$$($(1)_OUT)/5_place.odb: $$($(1)_OUT)/stamps/place
+	$$($(1)_RUN) FLOW_INPUT=$$($(1)_OUT)/4_pdn.odb FLOW_OUTPUT=$$@ \
+	  $$(PNR) -log $$($(1)_OUT)/5_place.log flow/place.tcl > /dev/null
+
+$$($(1)_OUT)/stamps/groute: $$($(1)_OUT)/5_place.odb FORCE
+	@flow/stamp.sh $$@ $$($(1)_OUT)/stamps/place flow/groute.tcl
+
+$$($(1)_OUT)/6_groute.odb: $$($(1)_OUT)/stamps/groute
+	$$($(1)_RUN) FLOW_INPUT=$$($(1)_OUT)/5_place.odb FLOW_OUTPUT=$$@ \
+	  $$(PNR) -log $$($(1)_OUT)/6_groute.log flow/groute.tcl > /dev/null
+
+$$($(1)_OUT)/placed.png: $$($(1)_OUT)/5_place.odb flow/picture.tcl
+	FLOW_INPUT=$$($(1)_OUT)/placed.def FLOW_OUTPUT=$$@ FLOW_MACRO_LEFS='$$($(1)_MACRO_LEFS)' QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $$(THREADS) flow/picture.tcl > $$($(1)_OUT)/picture.log 2>&1
+
+$$($(1)_OUT)/rules_check.txt: $$($(1)_OUT)/6_groute.odb flow/rules/check.tcl
+	$$($(1)_RUN) FLOW_INPUT=$$($(1)_OUT)/6_groute.odb CHECK_REPORT=$$@.part \
+	  $$(PNR) -log $$($(1)_OUT)/rules_check.log flow/rules/check.tcl > /dev/null
+	mv $$@.part $$@
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place $(1)-groute $(1)-rules $(1)-all
+$(1)-synth: $$($(1)_OUT)/1_synth.v
+$(1)-floorplan: $$($(1)_OUT)/2_floorplan.odb
+$(1)-scan: $$($(1)_OUT)/3_scan.odb
+$(1)-pdn: $$($(1)_OUT)/4_pdn.odb
+$(1)-place: $$($(1)_OUT)/5_place.odb $$($(1)_OUT)/placed.png
+$(1)-groute: $$($(1)_OUT)/6_groute.odb
+$(1)-rules: $$($(1)_OUT)/rules_check.txt
+$(1)-all: $(1)-place $(1)-groute $(1)-rules
+endef
+
+# bank partition
+wdb_bank_TOP := wdb_bank
+wdb_bank_ROLE := partition
+wdb_bank_SCRIPTS := flow/bank
+wdb_bank_RTL ?= rtl/wdb_pkg.sv rtl/wdb_sync.sv rtl/wdb_clock_gate.sv rtl/wdb_sram_64x64.sv \
+  $(sort $(wildcard rtl/bank_*.sv)) rtl/wdb_bank.sv
+wdb_bank_RESETS := rst_n
+wdb_bank_SDC := constraints/wdb_bank.func.sdc
+wdb_bank_SDC_SOURCES := constraints/wdb_bank.boundary.sdc constraints/wdb_bank.ports.sdc
+wdb_bank_BLACKBOX_LIBS := $(SRAM_LIB)
+wdb_bank_MACRO_LEFS := $(SRAM_LEF)
+BANK_PARITY_SRAM ?= *parity*
+wdb_bank_ENV := FLOW_PARITY_SRAM='$(BANK_PARITY_SRAM)'
+$(eval $(call flow_level,wdb_bank))
+
+# bank abstract for the top's floorplan, each view in a session of its own
+$(BUILD)/wdb_bank/wdb_bank.lef: $(BUILD)/wdb_bank/5_place.odb flow/abstract.tcl
+	$(wdb_bank_RUN) FLOW_INPUT=$< FLOW_VIEW=lef FLOW_OUTPUT=$@ \
+	  $(PNR) -log $(BUILD)/wdb_bank/abstract_lef.log flow/abstract.tcl > /dev/null
+
+$(BUILD)/wdb_bank/wdb_bank_ss.lib: $(BUILD)/wdb_bank/5_place.odb flow/abstract.tcl $(wdb_bank_SDC) $(wdb_bank_SDC_SOURCES)
+	$(wdb_bank_RUN) FLOW_INPUT=$< FLOW_VIEW=lib FLOW_OUTPUT=$@ SDC_NO_BOUNDARY=1 \
+	  $(PNR) -log $(BUILD)/wdb_bank/abstract_lib.log flow/abstract.tcl > /dev/null
+
+.PHONY: wdb_bank-abstract flow-all
+wdb_bank-abstract: $(BUILD)/wdb_bank/wdb_bank.lef $(BUILD)/wdb_bank/wdb_bank_ss.lib
+flow-all: wdb_bank-all wdb_bank-abstract
+
+# top level, added by its own make include
+-include flow/top.mk
