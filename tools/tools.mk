@@ -22,3 +22,35 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth
 	$(SYNTH) > $(@D)/1_synth.log 2>&1 || { tail -20 $(@D)/1_synth.log; exit 1; }
 	mv $@.part $@
 	@grep -E '^(cells|registers|area|worst|total)' $(@D)/synth_results.txt || true
+
+# Equivalence of a level's last layout netlist with its RTL. The reference is the RTL as
+# written, with the scan outputs taken off both sides and scan_en held at 0. The checker
+# refuses paths through links and inputs in its own folder, so it runs in the real folder
+# with its inputs one level below.
+EQ_LIBS = $(FLOW_LIBS)
+.PRECIOUS: $(BUILD)/%/eq/net.v
+
+$(BUILD)/%/eq/verdict.txt: $(BUILD)/%/eq/net.v $$($$*_RTL) tools/tools.mk
+	rm -rf $(@D)/out && mkdir -p $(@D)/out
+	$(SYNTH_TOOL) ref --top $($*_TOP) $(addprefix --lib ,$(EQ_LIBS) $($*_BLACKBOX_LIBS)) \
+	  $(addprefix --blackbox ,$($*_BLACKBOXES)) --remove-port scan_out \
+	  -o $(@D)/out/ref.v $($*_RTL) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+	python3 scripts/drop_ports.py $< $(@D)/out/net.v scan_out
+	cp -r $(BUILD)/$*/synth_stages $(@D)/out/st
+	{ echo "input_paths:"; \
+	  echo "  - ['out/ref.v', 'out/ref.v.boxes']"; \
+	  echo "  - ['out/net.v', 'out/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$($*_TOP)'"; \
+	  echo "verilog_design2_top: '$($*_TOP)'"; \
+	  echo "liberty_files: [$$(printf "'%s', " $(EQ_LIBS) $(filter-out $(BUILD)/%,$($*_BLACKBOX_LIBS)) | sed 's/, $$//')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$$(printf "'%s', " $($*_CLOCKS) | sed 's/, $$//')]"; \
+	  echo "hints: ['out/st']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  $(if $(word 2,$($*_CLOCKS)),echo "control_rule: off";) \
+	  echo "budget_wall_s: 1500"; } > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && $(EQCHECK) job.yaml > eq.log 2>&1; status=$$?; \
+	  grep -m1 'Verdict' eq.log > verdict.txt.part || echo "no verdict, exit $$status" > verdict.txt.part; \
+	  cat verdict.txt.part; [ $$status -eq 0 ] && mv verdict.txt.part verdict.txt
