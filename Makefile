@@ -6,6 +6,9 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 4
 
+# stage rules name their level's settings in their prerequisites
+.SECONDEXPANSION:
+
 include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk

@@ -153,3 +153,16 @@ flow-all: wdb_bank-all wdb_bank-abstract
 
 # top level, added by its own make include
 -include flow/top.mk
+
+# last layout netlist of each level, for the equivalence check
+wdb_bank_CLOCKS := clk
+wdb_top_CLOCKS := clk lclk
+wdb_bank_LAST_ODB ?= $(BUILD)/wdb_bank/5_place.odb
+wdb_top_LAST_ODB ?= $(BUILD)/wdb_top/5_place.odb
+
+$(BUILD)/%/eq/net.v: $$($$*_LAST_ODB) flow/netlist.tcl
+	@mkdir -p $(@D)
+	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(PNR) -log $(@D)/netlist.log flow/netlist.tcl > /dev/null
+
+.PHONY: equivalence-wdb_bank equivalence-wdb_top
+equivalence-wdb_bank equivalence-wdb_top: equivalence-%: $(BUILD)/%/eq/verdict.txt
