@@ -69,7 +69,7 @@ $$($(1)_OUT)/stamps/synth: FORCE
 
 $$($(1)_OUT)/stamps/floorplan: $$($(1)_OUT)/1_synth.v $$(FLOW_RULES) FORCE
 	@STAMP_SETTINGS='$$($(1)_ENV) $$(FLOW_DONT_USE) $$(FLOW_SIGNAL_LAYERS)' flow/stamp.sh $$@ \
-	  $$($(1)_OUT)/stamps/synth $$(FLOW_RULES) flow/setup.tcl $$(wildcard $$($(1)_SCRIPTS)/floorplan.tcl $$($(1)_SCRIPTS)/pins.tcl)
+	  $$($(1)_OUT)/stamps/synth $$(FLOW_RULES) flow/setup.tcl $$($(1)_MACRO_LEFS) $$(wildcard $$($(1)_SCRIPTS)/floorplan.tcl $$($(1)_SCRIPTS)/pins.tcl)
 
 $$($(1)_OUT)/2_floorplan.odb: $$($(1)_OUT)/stamps/floorplan
 	$$($(1)_RUN) FLOW_NETLIST=$$($(1)_OUT)/1_synth.v FLOW_OUTPUT=$$@ \
@@ -150,6 +150,34 @@ $(BUILD)/wdb_bank/wdb_bank_ss.lib: $(BUILD)/wdb_bank/5_place.odb flow/abstract.t
 .PHONY: wdb_bank-abstract flow-all
 wdb_bank-abstract: $(BUILD)/wdb_bank/wdb_bank.lef $(BUILD)/wdb_bank/wdb_bank_ss.lib
 flow-all: wdb_bank-all wdb_bank-abstract
+
+# Stages from the clock tree to GDS, timed at the slow and fast corners; the views also at the
+# typical one. $(1) is the level, declared as for flow_level.
+kit_libs = $(KIT_LIB)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+FLOW_LIBS_SLOW := $(FLOW_LIBS)
+FLOW_LIBS_FAST := $(call kit_libs,LVT,FF) $(call kit_libs,SLVT,FF)
+FLOW_LIBS_TYPICAL := $(call kit_libs,LVT,TT) $(call kit_libs,SLVT,TT)
+export FLOW_LIBS_SLOW FLOW_LIBS_FAST FLOW_LIBS_TYPICAL
+
+define flow_back_end
+$$($(1)_OUT)/stamps/cts: $$($(1)_OUT)/5_place.odb FORCE
+	@STAMP_SETTINGS='$$($(1)_CTS_ENV)' flow/stamp.sh $$@ $$($(1)_OUT)/stamps/place flow/corners.tcl flow/cts.tcl
+
+$$($(1)_OUT)/7_cts.odb: $$($(1)_OUT)/stamps/cts
+	$$($(1)_RUN) $$($(1)_CTS_ENV) FLOW_CORNERS='slow fast' FLOW_INPUT=$$($(1)_OUT)/5_place.odb FLOW_OUTPUT=$$@ \
+	  $$(PNR) -log $$($(1)_OUT)/7_cts.log flow/cts.tcl > /dev/null
+
+.PHONY: $(1)-cts
+$(1)-cts: $$($(1)_OUT)/7_cts.odb
+endef
+
+# bank: tree skew and slew aims at the slow corner (ps), hold margin (ps)
+wdb_bank_CTS_ENV := CTS_MAX_SKEW=25 CTS_MAX_SLEW=45 CTS_HOLD_MARGIN=10
+$(eval $(call flow_back_end,wdb_bank))
 
 # top level, added by its own make include
 -include flow/top.mk
