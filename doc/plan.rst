@@ -165,8 +165,9 @@ A read captured one edge after a write sees it.
 
 Allocation uses a free entry chosen in the cycle before. The chooser keeps a
 choice and a valid bit. It takes the lowest FREE entry other than the current
-choice, and it loads in any cycle in which an allocation used the choice and
-in any cycle in which the choice is not valid. Two allocations in consecutive
+choice while that choice is valid (an invalid choice excludes nothing), and it
+loads in any cycle in which an allocation used the choice and in any cycle in
+which the choice is not valid. Two allocations in consecutive
 cycles therefore get different entries, and a bank that has filled up
 recovers its choice in the cycle after a completion frees an entry. A freed
 entry's credit reaches the steering at least two cycles later, so the choice
@@ -583,6 +584,15 @@ At 60% that needs 8,480 um², and with the SRAMs' 2,110 um² the bank is
 figures, and ENTRIES is then set so that the placed total, hold buffers
 included, comes nearest 260,000 cells.
 
+The first synthesis and placement at 24 entries gave 20,788 cells in a bank
+(5,814 flops, 100 clock gates, 9 SRAMs) and 5,890 um² of placed cells and
+SRAMs. The bank is now 115.2 × 82.9 um, at 63% utilization after placement,
+with 23,781 placed cells and 956 taps. The top synthesized to 25,902 cells and
+placed at 58,478 (29,402 of them repair buffers on the long bus nets), so the
+placed total is 8 × 23,781 + 58,478 = 248,726 before the clock trees and hold
+repair, which add several thousand more. That is nearest 260,000 at 24
+entries (28 entries would add about 600 cells a bank), so ENTRIES stays at 24.
+
 Each SRAM channel carries the nets of the SRAM east of it. For SRAMs 0 to 7
 the north mouth carries 64 data, 8 mask (one net per byte drives its eight
 mask pins), 12 address, 2 enable and 2 clock nets, about 90 in all, because
@@ -624,7 +634,9 @@ Strip
 Eight banks of 115 um with seven 10 um channels give 990 um, and the bands and
 the bank row give 55 + 92 + 45 = 192 um. The strip is then about 990 × 192 um
 (0.19 mm², a 5.2 to 1 outline). These are first figures and follow the bank
-size when the first placement resets it.
+size when the first placement resets it. With the placed bank the floorplan
+script makes the strip 1003.1 × 200.6 um (5.0 to 1), with a 64.8 um north
+band and a 52.9 um south band.
 
 Floorplan
 =========
@@ -888,5 +900,26 @@ free). It leaves the resets to the message model. It checks that forwards and
 Req answers equal the accepted writes, that two RwDs of one line are never
 outstanding together, that no row is read and written at one edge, that
 credits plus live entries equal ENTRIES, that a write holding a credit always
-finds a chosen entry and that entry was FREE, that the drain register waits a
-bounded time for the read port, and that all holds are released.
+finds a chosen entry and that entry was FREE, and that all holds are
+released. With two hold slots the host cannot keep the read port busy long
+enough to raise rd_throttle, so forward starvation is left to the benches.
+
+Both models pass (``make model``: 11,236,520 states in 55 s and 3,245,936
+states in 131 s on four threads), and ``make model-faults`` shows each check
+failing on a broken variant. Writing them settled three rules that stand
+above.
+
+* The chooser skips its current choice only while that choice is valid. With
+  the first wording (skip it always) a bank that had filled up could reach B1
+  with no choice: the chooser kept skipping the entry named by its stale
+  register while the only other entry was freed one cycle too late.
+* After a joint reset, link_clean alone does not close the reset. The old
+  completion of entry 0 can still sit in the completion FIFO when link_clean
+  rises, match the cleared generation of a new grant and free the new line.
+  Grants therefore also wait for an empty completion FIFO.
+* A read and a write of one line in one cycle: the read goes first. A
+  completion that frees an entry in a read's lookup cycle makes the read a
+  miss.
+
+The generation compare never fired in the message model while link_clean
+holds. It guards only against a link layer that breaks the link_clean rule.
