@@ -590,8 +590,10 @@ SRAMs. The bank is now 115.2 × 82.9 um, at 63% utilization after placement,
 with 23,781 placed cells and 956 taps. The top synthesized to 25,902 cells and
 placed at 58,478 (29,402 of them repair buffers on the long bus nets), so the
 placed total is 8 × 23,781 + 58,478 = 248,726 before the clock trees and hold
-repair, which add several thousand more. That is nearest 260,000 at 24
-entries (28 entries would add about 600 cells a bank), so ENTRIES stays at 24.
+repair, which add several thousand more. A trial synthesis at 28 entries gave
+23,521 cells a bank, 2,733 more than at 24, so 28 entries would put the placed
+total near 270,000 before the trees and hold repair. ENTRIES therefore stays
+at 24, the count nearest 260,000.
 
 Each SRAM channel carries the nets of the SRAM east of it. For SRAMs 0 to 7
 the north mouth carries 64 data, 8 mask (one net per byte drives its eight
