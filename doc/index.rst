@@ -8,3 +8,4 @@ documents are:
 * Aktobe-WDB plan, the specification with its floorplan and clocking
 * Aktobe-WDB interface, the ports and registers as they are verified
 * Aktobe-WDB design review, the review findings and the runs that cover them
+* Aktobe-WDB integration, what chip integration must provide around the block
