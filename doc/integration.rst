@@ -76,6 +76,6 @@ Power
 The block's supply is a dense M8 and M9 mesh. The chip feeds the M9 straps at
 its bumps, 16 um pads 50 um apart on each rail, and the block's static drop
 is held to 2.0% at the top level and 0.5% in each bank, which together use
-the 2.5% that the chip allows each rail. M8 and M9 carry power only, M7
-signals over the block use every fourth track as kept free for the chip's
-own routes, and the block itself uses M1 to M7.
+the 2.5% that the chip allows each rail. M8 and M9 carry power only. The
+block's signals use M1 to M7, and every fourth M7 track over the block is
+left empty for the chip's own routes.
