@@ -19,9 +19,188 @@ SIGNOFF_RTL_CHECKS ?= lock,design,bench
 $(addprefix signoff-early-,$(LEVELS)): signoff-early-%: $(BUILD)/%/5_place.odb
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/placed.def -j $(THREADS) --out $(BUILD)/signoff/early_$*
 
-CI_STEPS := lock signoff-rtl-wdb_top signoff-rtl-wdb_bank rules-test wdb_bank-all wdb_bank-abstract \
-  wdb_top-all signoff-early-wdb_bank signoff-early-wdb_top
+CI_STEPS := lock signoff-rtl-wdb_top signoff-rtl-wdb_bank rules-test slvt-test wdb_bank-all wdb_bank-abstract \
+  wdb_top-all signoff-early-wdb_bank signoff-early-wdb_top floorplan-test floorplan-check slvt-share
 
 .PHONY: ci
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
+
+# floorplan and scan targets
+# Each level is checked on its floorplan database, where utilization must be near the target,
+# and on its placed database, where it must stay under the limit and the chains are stitched.
+wdb_bank_FLOOR := FLOOR_UTILIZATION=0.60 FLOOR_UTILIZATION_TOLERANCE=0.05 FLOOR_UTILIZATION_MAX=0.70 \
+  FLOOR_MACRO_HALO='4.4 0.54 0 0.54' FLOOR_TOP_LAYER=M6 FLOOR_SUPPLY_TOP_LAYER=M6 FLOOR_SCAN_CHAINS=4 \
+  FLOOR_NORTH_PINS='wr_* rd_* fwd_* res_* cfg_* flush clk rst_n scan_*' \
+  FLOOR_SOUTH_PINS='drn_* requeue gen_clear cmp_* rel_* credit* ev_*' FLOOR_BLOCK_NORTH_PINS=
+wdb_top_FLOOR := FLOOR_MACRO_HALO='2 2 2 2' FLOOR_TOP_LAYER=M7 FLOOR_SUPPLY_TOP_LAYER=M9 FLOOR_SCAN_CHAINS=4 \
+  FLOOR_NORTH_PINS='host_* clk rst_n scan_*' FLOOR_SOUTH_PINS='link_* lclk lrst_n' \
+  FLOOR_BLOCK_NORTH_PINS='wr_* rd_* fwd_* res_* cfg_*' FLOOR_CHANNEL_MAX=12 FLOOR_ASPECT=5 FLOOR_ASPECT_TOLERANCE=0.02
+FLOOR_COMMON := FLOOR_SRAM_MASTER=fakeregfile_64x64 FLOOR_SYNC_FIRST='*sync*stage1*'
+
+floorplan_check = $($(1)_RUN) $($(1)_FLOOR) $(FLOOR_COMMON) FLOOR_STAGE=$(2) FLOW_INPUT=$(3) \
+  CHECK_REPORT=$(BUILD)/checks/$(4).txt $(PNR) -log $(BUILD)/checks/$(4).log scripts/floorplan_check.tcl > /dev/null
+
+.PHONY: floorplan-check $(addprefix floorplan-check-,$(LEVELS))
+floorplan-check: $(addprefix floorplan-check-,$(LEVELS))
+$(addprefix floorplan-check-,$(LEVELS)): floorplan-check-%: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/5_place.odb $(FLOW_RULES)
+	@mkdir -p $(BUILD)/checks
+	@$(call floorplan_check,$*,floorplan,$(BUILD)/$*/2_floorplan.odb,$*_floorplan) || \
+	  { grep -m 20 '^exception' $(BUILD)/checks/$*_floorplan.txt; exit 1; }
+	@grep '^figure' $(BUILD)/checks/$*_floorplan.txt
+	@$(call floorplan_check,$*,place,$(BUILD)/$*/5_place.odb,$*_place) || \
+	  { grep -m 20 '^exception' $(BUILD)/checks/$*_place.txt; exit 1; }
+	@grep '^figure' $(BUILD)/checks/$*_place.txt
+
+# The check must fail on a bank and on a top that hold one exception of each kind.
+FLOOR_BAD_wdb_bank := utilization keep_out pin_side orientation layer chain chain_clock chain_count
+FLOOR_BAD_wdb_top := orientation channel outline chain_count
+
+.PHONY: floorplan-test $(addprefix floorplan-test-,$(LEVELS))
+floorplan-test: $(addprefix floorplan-test-,$(LEVELS))
+$(addprefix floorplan-test-,$(LEVELS)): floorplan-test-%: $(FLOW_RULES) $(WDB_BANK_LEF)
+	@mkdir -p $(BUILD)/checks
+	@if $(call floorplan_check,$*,place,tests/cases/floorplan_bad_$*.def,bad_$*) 2>&1; then \
+	  echo "floorplan-test: the check passed a bad $*"; exit 1; fi
+	@for kind in $(FLOOR_BAD_$*); do \
+	  grep -q "^exception: $$kind " $(BUILD)/checks/bad_$*.txt || { echo "floorplan-test: $$kind missed in $*"; exit 1; }; \
+	done
+	@echo "floorplan-test: every kind of exception found in $*"
+
+# SLVT share of each level's final layout once it is routed, of its placed layout before, or of
+# the DEF given in LEVEL_CELLS_DEF
+SLVT_LIMIT := 0.25
+cells_def = $(or $($(1)_CELLS_DEF),$(wildcard $(BUILD)/$(1)/final.def),$(BUILD)/$(1)/placed.def)
+
+.PHONY: slvt-share
+slvt-share: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_place.odb)
+	@mkdir -p $(BUILD)/checks
+	scripts/slvt_share.py --limit $(SLVT_LIMIT) --report $(BUILD)/checks/slvt_share.txt \
+	  $(foreach level,$(LEVELS),$(level)=$(call cells_def,$(level)))
+
+# The check must fail on a layout with three SLVT cells of four.
+.PHONY: slvt-test
+slvt-test:
+	@mkdir -p $(BUILD)/checks
+	@if scripts/slvt_share.py --limit $(SLVT_LIMIT) --report $(BUILD)/checks/slvt_bad.txt \
+	  bad=tests/cases/slvt_bad.def > /dev/null; then echo "slvt-test: the check passed a bad layout"; exit 1; fi
+	@grep -q '^FAIL bad: 3 SLVT of 4 logic cells' $(BUILD)/checks/slvt_bad.txt || \
+	  { echo "slvt-test: wrong count"; cat $(BUILD)/checks/slvt_bad.txt; exit 1; }
+	@echo "slvt-test: the check failed the bad layout"
+
+# scan shift
+# The bank's netlist is written from its placed database and shifted through every chain with
+# the kit's RVT cell models, under the names of the LVT and SLVT cells it uses.
+SCAN_DIR := $(BUILD)/checks/scan
+VERILATOR ?= verilator
+KIT_MODELS := $(wildcard $(FLOW_PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v) $(FLOW_PLATFORM)/verilog/stdcell/empty.v
+SCAN_SIM_FLAGS := --binary --timing --timescale 1ns/10ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique --top-module scan_shift_tb
+scan_chain_args = $$(awk '{printf "+length%d=%d +invert%d=%d ", $$1, $$2, $$1, $$3}' $(SCAN_DIR)/wdb_bank_chains.txt)
+
+SCAN_INPUT ?= $(BUILD)/wdb_bank/5_place.odb
+
+$(SCAN_DIR)/wdb_bank.v: $(SCAN_INPUT) scripts/scan_netlist.tcl scripts/scan_trace.tcl
+	@mkdir -p $(@D)
+	FLOW_INPUT=$< SCAN_NETLIST=$@.part SCAN_CHAINS=$(SCAN_DIR)/wdb_bank_chains.txt \
+	  $(PNR) -log $(SCAN_DIR)/netlist.log scripts/scan_netlist.tcl > /dev/null
+	mv $@.part $@
+
+$(SCAN_DIR)/wdb_bank_broken.v: $(SCAN_DIR)/wdb_bank.v scripts/swap_scan_pins.py
+	scripts/swap_scan_pins.py $< --output $@
+
+$(SCAN_DIR)/cells.v: $(SCAN_DIR)/wdb_bank.v scripts/cell_models.py
+	scripts/cell_models.py $< $(KIT_MODELS) --output $@
+
+$(SCAN_DIR)/obj_%/Vscan_shift_tb: $(SCAN_DIR)/%.v $(SCAN_DIR)/cells.v tests/scan_shift_tb.sv sim/fakeregfile_64x64.v
+	$(VERILATOR) $(SCAN_SIM_FLAGS) -j $(THREADS) --Mdir $(@D) tests/scan_shift_tb.sv $< $(SCAN_DIR)/cells.v \
+	  sim/fakeregfile_64x64.v $(KIT_MODELS) > $(SCAN_DIR)/build_$*.log 2>&1 || { grep -m 10 '%Error' $(SCAN_DIR)/build_$*.log; exit 1; }
+
+.PHONY: scan-shift scan-shift-test
+scan-shift: $(SCAN_DIR)/obj_wdb_bank/Vscan_shift_tb
+	$< +verilator+rand+reset+2 +seed=1 $(scan_chain_args) > $(SCAN_DIR)/shift.log 2>&1 || true
+	@grep '^chain' $(SCAN_DIR)/shift.log
+	@grep -q '^SCAN PASS' $(SCAN_DIR)/shift.log || { grep -m 5 'SCAN FAIL' $(SCAN_DIR)/shift.log; exit 1; }
+	@echo "scan-shift: every chain shifts its pattern through"
+
+# The same shift must fail on a netlist with the SI pins of two flops swapped.
+scan-shift-test: $(SCAN_DIR)/obj_wdb_bank_broken/Vscan_shift_tb
+	@if $< +verilator+rand+reset+2 +seed=1 $(scan_chain_args) > $(SCAN_DIR)/shift_broken.log 2>&1; then \
+	  echo "scan-shift-test: the shift passed a broken chain"; exit 1; fi
+	@grep '^chain' $(SCAN_DIR)/shift_broken.log
+	@grep -q 'SCAN FAIL' $(SCAN_DIR)/shift_broken.log || { echo "scan-shift-test: no mismatch reported"; exit 1; }
+	@echo "scan-shift-test: the broken chain was found"
+
+# outputs after reset
+# A short four-state run of the top RTL from power-up, in which no valid or ready output may be
+# unknown from the middle of the reset on.
+RESET_DIR := $(BUILD)/checks/reset
+RESET_RTL := rtl/wdb_pkg.sv $(filter-out rtl/wdb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RESET_SIM := sim/fakeregfile_64x64.v sim/asap7_cells.v tests/reset_x_tb.sv
+
+.PHONY: reset-x reset-x-test
+reset-x:
+	@mkdir -p $(RESET_DIR)
+	@printf '%s\n' $(RESET_RTL) $(RESET_SIM) > $(RESET_DIR)/files.f
+	$(SIM4) -f $(RESET_DIR)/files.f --top reset_x_tb > $(RESET_DIR)/run.log 2>&1 || true
+	@grep '^reset-x' $(RESET_DIR)/run.log || true
+	@grep -q '^RESET-X PASS' $(RESET_DIR)/run.log || { grep -m 10 -i 'error\|outputs' $(RESET_DIR)/run.log; exit 1; }
+
+# The same run must fail on a copy of the RTL in which one valid output is not reset.
+reset-x-test:
+	@rm -rf $(RESET_DIR)/bad && mkdir -p $(RESET_DIR)/bad
+	@cp -r rtl $(RESET_DIR)/bad/
+	@patch -s -p1 -d $(RESET_DIR)/bad < tests/cases/reset_x_bad.patch
+	@printf '%s\n' $(addprefix $(RESET_DIR)/bad/,$(RESET_RTL)) $(RESET_SIM) > $(RESET_DIR)/bad/files.f
+	@if $(SIM4) -f $(RESET_DIR)/bad/files.f --top reset_x_tb > $(RESET_DIR)/bad/run.log 2>&1 && \
+	  grep -q '^RESET-X PASS' $(RESET_DIR)/bad/run.log; then echo "reset-x-test: the run passed a bad reset"; exit 1; fi
+	@grep -q 'req_valid x' $(RESET_DIR)/bad/run.log || { echo "reset-x-test: the unknown output was not reported"; exit 1; }
+	@grep '^reset-x' $(RESET_DIR)/bad/run.log
+	@echo "reset-x-test: the unknown link_req_valid was found"
+
+# flat timing
+# The top with each bank's netlist and parasitics at its instance, in one session a mode and a
+# corner, from the netlists and parasitics of each level's sign-off run.
+FLAT_DIR := $(BUILD)/checks/flat
+FLAT_BANK_RUN ?= $(BUILD)/signoff/wdb_bank
+FLAT_TOP_RUN ?= $(BUILD)/signoff/wdb_top
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+kit_corner_libs = $(foreach vt,LVT SLVT,$(wildcard $(KIT_LIB)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) $(SRAM_LIB)
+
+flat_timing = FLAT_LIBS='$(call kit_corner_libs,$(2))' FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+  FLAT_PATHS=$(FLAT_DIR)/$(3)_paths.txt FLAT_ANNOTATION=$(FLAT_DIR)/$(3)_annotation.txt FLAT_REPORT=$(FLAT_DIR)/$(3).txt \
+  $(PNR) -log $(FLAT_DIR)/$(3).log scripts/flat_timing.tcl > /dev/null
+
+.PHONY: flat-timing flat-timing-test
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  rm -f $(FLAT_DIR)/$${mode}_$$corner.txt; \
+	  FLAT_NETLISTS='$(FLAT_BANK_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/final.v' FLAT_TOP=wdb_top \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$$corner.spef FLAT_BLOCK=wdb_bank \
+	  FLAT_BLOCK_SPEF=$(FLAT_BANK_RUN)/parasitics/$$corner.spef FLAT_SDC=constraints/wdb_top.$$mode.sdc \
+	  $(call flat_timing,$$mode,$$corner,$${mode}_$$corner) || failed=1; \
+	  cat $(FLAT_DIR)/$${mode}_$$corner.txt 2>/dev/null || { echo "FAIL $$mode $$corner: no result"; failed=1; }; \
+	done; done; \
+	exit $$failed
+
+# The same run must fail on the placed bank under a clock that it cannot meet.
+flat-timing-test: $(SCAN_DIR)/wdb_bank.v
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/tight.txt
+	@if FLAT_NETLISTS=$< FLAT_TOP=wdb_bank FLAT_TOP_SPEF= FLAT_BLOCK= FLAT_BLOCK_SPEF= \
+	  FLAT_SDC=tests/cases/flat_timing_tight.sdc $(call flat_timing,func,SS,tight); then \
+	  echo "flat-timing-test: the run passed a clock of 300 ps"; exit 1; fi
+	@grep -q '^FAIL func SS: setup -' $(FLAT_DIR)/tight.txt || { echo "flat-timing-test: no negative setup slack reported"; exit 1; }
+	@cat $(FLAT_DIR)/tight.txt
+	@echo "flat-timing-test: the negative slack was found"
+
+# The checks of the project's own that sign-off runs beside the command, each with its failing case.
+OWN_CHECKS := floorplan-test floorplan-check slvt-test slvt-share scan-shift scan-shift-test \
+  reset-x reset-x-test flat-timing-test flat-timing
+
+.PHONY: own-checks
+own-checks:
+	scripts/run_steps.sh $(OWN_CHECKS)
