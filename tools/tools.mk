@@ -54,3 +54,9 @@ $(BUILD)/%/eq/verdict.txt: $(BUILD)/%/eq/net.v $$($$*_RTL) tools/tools.mk
 	cd $$(realpath $(@D)) && $(EQCHECK) job.yaml > eq.log 2>&1; status=$$?; \
 	  grep -m1 'Verdict' eq.log > verdict.txt.part || echo "no verdict, exit $$status" > verdict.txt.part; \
 	  cat verdict.txt.part; [ $$status -eq 0 ] && mv verdict.txt.part verdict.txt
+
+# Router hooks: the clock nets above the last buffer stage are held to the clock layers by the
+# router's own per-net setting, and those that still jog off them are routed again after the ECO.
+FLOW_ROUTE_HOOK := tools/hooks/clock_layers.tcl
+FLOW_ECO_HOOK := tools/hooks/clock_jogs.tcl
+export FLOW_ROUTE_HOOK FLOW_ECO_HOOK
