@@ -138,18 +138,19 @@ BANK_PARITY_SRAM ?= *parity*
 wdb_bank_ENV := FLOW_PARITY_SRAM='$(BANK_PARITY_SRAM)'
 $(eval $(call flow_level,wdb_bank))
 
-# bank abstract for the top's floorplan, each view in a session of its own
-$(BUILD)/wdb_bank/wdb_bank.lef: $(BUILD)/wdb_bank/5_place.odb flow/abstract.tcl
+# abstract of the placed bank, for a top that starts before the bank is routed
+$(BUILD)/wdb_bank/placed/wdb_bank.lef: $(BUILD)/wdb_bank/5_place.odb flow/abstract.tcl
+	@mkdir -p $(@D)
 	$(wdb_bank_RUN) FLOW_INPUT=$< FLOW_VIEW=lef FLOW_OUTPUT=$@ \
 	  $(PNR) -log $(BUILD)/wdb_bank/abstract_lef.log flow/abstract.tcl > /dev/null
 
-$(BUILD)/wdb_bank/wdb_bank_ss.lib: $(BUILD)/wdb_bank/5_place.odb flow/abstract.tcl $(wdb_bank_SDC) $(wdb_bank_SDC_SOURCES)
+$(BUILD)/wdb_bank/placed/wdb_bank_ss.lib: $(BUILD)/wdb_bank/5_place.odb flow/abstract.tcl $(wdb_bank_SDC) $(wdb_bank_SDC_SOURCES)
+	@mkdir -p $(@D)
 	$(wdb_bank_RUN) FLOW_INPUT=$< FLOW_VIEW=lib FLOW_OUTPUT=$@ SDC_NO_BOUNDARY=1 \
 	  $(PNR) -log $(BUILD)/wdb_bank/abstract_lib.log flow/abstract.tcl > /dev/null
 
-.PHONY: wdb_bank-abstract flow-all
-wdb_bank-abstract: $(BUILD)/wdb_bank/wdb_bank.lef $(BUILD)/wdb_bank/wdb_bank_ss.lib
-flow-all: wdb_bank-all wdb_bank-abstract
+.PHONY: wdb_bank-placed-abstract flow-all
+wdb_bank-placed-abstract: $(BUILD)/wdb_bank/placed/wdb_bank.lef $(BUILD)/wdb_bank/placed/wdb_bank_ss.lib
 
 # Stages from the clock tree to GDS, timed at the slow and fast corners; the views also at the
 # typical one. $(1) is the level, declared as for flow_level.
@@ -161,7 +162,18 @@ kit_libs = $(KIT_LIB)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
 FLOW_LIBS_SLOW := $(FLOW_LIBS)
 FLOW_LIBS_FAST := $(call kit_libs,LVT,FF) $(call kit_libs,SLVT,FF)
 FLOW_LIBS_TYPICAL := $(call kit_libs,LVT,TT) $(call kit_libs,SLVT,TT)
-export FLOW_LIBS_SLOW FLOW_LIBS_FAST FLOW_LIBS_TYPICAL
+# fill of both flavours, since each fills beside cells of its own implant
+FLOW_FILL_CELLS := $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+view_corner_ss := slow
+view_corner_tt := typical
+view_corner_ff := fast
+
+# The kit's cell layouts; the SRAM has none and stays a black box in the GDS.
+FLOW_CELL_GDS := $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+FLOW_BLACK_BOXES := fakeregfile_*
+PYTHON_EXE ?= python3
+export FLOW_LIBS_SLOW FLOW_LIBS_FAST FLOW_LIBS_TYPICAL FLOW_FILL_CELLS
 
 define flow_back_end
 $$($(1)_OUT)/stamps/cts: $$($(1)_OUT)/5_place.odb FORCE
@@ -171,13 +183,76 @@ $$($(1)_OUT)/7_cts.odb: $$($(1)_OUT)/stamps/cts
 	$$($(1)_RUN) $$($(1)_CTS_ENV) FLOW_CORNERS='slow fast' FLOW_INPUT=$$($(1)_OUT)/5_place.odb FLOW_OUTPUT=$$@ \
 	  $$(PNR) -log $$($(1)_OUT)/7_cts.log flow/cts.tcl > /dev/null
 
-.PHONY: $(1)-cts
+$$($(1)_OUT)/stamps/route: $$($(1)_OUT)/7_cts.odb FORCE
+	@STAMP_SETTINGS='$$($(1)_ROUTE_ENV) $$(FLOW_FILL_CELLS)' flow/stamp.sh $$@ $$($(1)_OUT)/stamps/cts flow/route.tcl $$(FLOW_ROUTE_HOOK)
+
+$$($(1)_OUT)/8_route.odb: $$($(1)_OUT)/stamps/route
+	$$($(1)_RUN) $$($(1)_ROUTE_ENV) FLOW_CORNERS='slow fast' FLOW_INPUT=$$($(1)_OUT)/7_cts.odb FLOW_OUTPUT=$$@ \
+	  $$(PNR) -log $$($(1)_OUT)/8_route.log flow/route.tcl > /dev/null
+
+$$($(1)_OUT)/stamps/eco: $$($(1)_OUT)/8_route.odb FORCE
+	@STAMP_SETTINGS='$$($(1)_ECO_ENV) $$(FLOW_FILL_CELLS)' flow/stamp.sh $$@ $$($(1)_OUT)/stamps/route flow/eco.tcl $$(FLOW_ECO_HOOK) $$(FLOW_ROUTE_HOOK)
+
+$$($(1)_OUT)/9_eco.odb: $$($(1)_OUT)/stamps/eco
+	$$($(1)_RUN) $$($(1)_ECO_ENV) FLOW_CORNERS='slow fast' FLOW_INPUT=$$($(1)_OUT)/8_route.odb FLOW_OUTPUT=$$@ \
+	  $$(PNR) -log $$($(1)_OUT)/9_eco.log flow/eco.tcl > /dev/null
+
+$$($(1)_OUT)/stamps/final: $$($(1)_OUT)/9_eco.odb FORCE
+	@flow/stamp.sh $$@ $$($(1)_OUT)/stamps/eco flow/final.tcl
+
+$$($(1)_OUT)/final.odb: $$($(1)_OUT)/stamps/final
+	$$($(1)_RUN) FLOW_CORNERS='slow fast' FLOW_INPUT=$$($(1)_OUT)/9_eco.odb FLOW_OUTPUT=$$@ \
+	  $$(PNR) -log $$($(1)_OUT)/final.log flow/final.tcl > /dev/null
+
+$$($(1)_OUT)/final.def $$($(1)_OUT)/final.v $$($(1)_OUT)/final.spef: $$($(1)_OUT)/final.odb
+
+$$($(1)_OUT)/final_rules_check.txt: $$($(1)_OUT)/final.odb flow/rules/check.tcl
+	$$($(1)_RUN) FLOW_INPUT=$$< CHECK_REPORT=$$@.part \
+	  $$(PNR) -log $$($(1)_OUT)/final_rules_check.log flow/rules/check.tcl > /dev/null
+	mv $$@.part $$@
+
+$$($(1)_OUT)/final.gds: $$($(1)_OUT)/final.def flow/gds.py
+	GDS_TOP=$$($(1)_TOP) GDS_DEF=$$< GDS_OUTPUT=$$@.part GDS_TECH=$$(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  GDS_LEFS='$$(KIT_LEF)/asap7_tech_1x_201209.lef $$(FLOW_CELL_LEFS) $$($(1)_MACRO_LEFS)' \
+	  GDS_FILES='$$(FLOW_CELL_GDS)' GDS_BLACK_BOXES='$$(FLOW_BLACK_BOXES)' \
+	  $$(PYTHON_EXE) flow/gds.py > $$($(1)_OUT)/gds.log 2>&1 || { tail -5 $$($(1)_OUT)/gds.log; exit 1; }
+	mv $$@.part $$@
+
+# one pixel for every 0.15 um keeps the picture small enough for the run records
+$$($(1)_OUT)/routed.png: $$($(1)_OUT)/final.def flow/routed_picture.tcl
+	FLOW_INPUT=$$< FLOW_OUTPUT=$$@ FLOW_MACRO_LEFS='$$($(1)_MACRO_LEFS)' PICTURE_RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $$(THREADS) flow/routed_picture.tcl > $$($(1)_OUT)/routed_picture.log 2>&1
+
+# views for the level above, each in a session of its own
+$$($(1)_OUT)/$(1).lef: $$($(1)_OUT)/final.odb flow/views.tcl
+	$$($(1)_RUN) FLOW_CORNERS=slow FLOW_INPUT=$$< FLOW_VIEW=lef FLOW_OUTPUT=$$@ \
+	  $$(PNR) -log $$($(1)_OUT)/view_lef.log flow/views.tcl > /dev/null
+
+$$($(1)_OUT)/$(1)_%.lib: $$($(1)_OUT)/final.odb flow/views.tcl $$($(1)_SDC) $$($(1)_SDC_SOURCES)
+	$$($(1)_RUN) FLOW_CORNERS=$$(view_corner_$$*) FLOW_INPUT=$$< FLOW_SPEF=$$($(1)_OUT)/final.spef \
+	  FLOW_VIEW=lib FLOW_LIBRARY=$(1)_$$* FLOW_OUTPUT=$$@ SDC_NO_BOUNDARY=1 \
+	  $$(PNR) -log $$($(1)_OUT)/view_$$*.log flow/views.tcl > /dev/null
+
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-final-rules $(1)-gds $(1)-views
 $(1)-cts: $$($(1)_OUT)/7_cts.odb
+$(1)-route: $$($(1)_OUT)/8_route.odb
+$(1)-eco: $$($(1)_OUT)/9_eco.odb
+$(1)-final: $$($(1)_OUT)/final.odb
+$(1)-final-rules: $$($(1)_OUT)/final_rules_check.txt
+$(1)-gds: $$($(1)_OUT)/final.gds $$($(1)_OUT)/routed.png
+$(1)-views: $$($(1)_OUT)/$(1).lef $$(foreach corner,ss tt ff,$$($(1)_OUT)/$(1)_$$(corner).lib)
 endef
 
-# bank: tree skew and slew aims at the slow corner (ps), hold margin (ps)
-wdb_bank_CTS_ENV := CTS_MAX_SKEW=25 CTS_MAX_SLEW=45 CTS_HOLD_MARGIN=10
+# bank: tree skew, slew and SRAM clock lead at the slow corner, hold margins of each stage (ps)
+wdb_bank_CTS_ENV := CTS_MAX_SKEW=25 CTS_MAX_SLEW=45 CTS_MACRO_LEAD=70 CTS_HOLD_MARGIN=10
+wdb_bank_ROUTE_ENV := ROUTE_HOLD_MARGIN=5
+wdb_bank_ECO_ENV := ECO_HOLD_MARGIN=8
 $(eval $(call flow_back_end,wdb_bank))
+
+# The top reads the routed bank's views.
+.PHONY: wdb_bank-abstract
+wdb_bank-abstract: wdb_bank-views
+flow-all: wdb_bank-all wdb_bank-final-rules wdb_bank-gds wdb_bank-views
 
 # top level, added by its own make include
 -include flow/top.mk
@@ -185,7 +260,7 @@ $(eval $(call flow_back_end,wdb_bank))
 # last layout netlist of each level, for the equivalence check
 wdb_bank_CLOCKS := clk
 wdb_top_CLOCKS := clk lclk
-wdb_bank_LAST_ODB ?= $(BUILD)/wdb_bank/5_place.odb
+wdb_bank_LAST_ODB ?= $(BUILD)/wdb_bank/final.odb
 wdb_top_LAST_ODB ?= $(BUILD)/wdb_top/5_place.odb
 
 $(BUILD)/%/eq/net.v: $$($$*_LAST_ODB) flow/netlist.tcl

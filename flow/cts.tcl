@@ -1,0 +1,226 @@
+# Clock tree: register tree with the SRAM clock pins hung on it, budgets behind the tree, repair
+
+read_db $::env(FLOW_INPUT)
+source flow/corners.tcl
+read_sdc $::env(FLOW_SDC)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM clock pins
+# The tree builder would give the SRAMs a macro tree of their own, clocked well before the flops
+# around them. Their clock pins are taken off the root here and driven from the register tree
+# once it stands.
+set hung_masters [expr {[info exists ::env(CTS_HUNG_MACROS)] ? $::env(CTS_HUNG_MACROS) : "fakeregfile_*"}]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match $hung_masters [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "" || ![get_property $pin is_clock]} continue
+    lappend macro_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off the root"
+
+# register tree
+set max_skew [expr {[info exists ::env(CTS_MAX_SKEW)] ? $::env(CTS_MAX_SKEW) : 25}]
+set max_slew [expr {[info exists ::env(CTS_MAX_SLEW)] ? $::env(CTS_MAX_SLEW) : 45}]
+clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew
+
+# Leaf nets: nets of the tree that reach a register's clock pin, found from the root through
+# buffers alone, so that every net keeps the root's polarity. Clock gates end the search.
+proc leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set reaches_register 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        set reaches_register 1
+        continue
+      }
+      set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+      if {$cell eq "" || ![get_property $cell is_buffer]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+    if {$reaches_register} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc pin_of {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# the nets from a leaf net's driver up to the root, leaf first
+proc nets_above {net} {
+  set chain {}
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set input ""
+    foreach term [[$driver getInst] getITerms] {
+      if {[$term isInputSignal]} {
+        set input [$term getNet]
+      }
+    }
+    if {$input eq "" || $input eq "NULL"} break
+    lappend chain $input
+    set net $input
+  }
+  return $chain
+}
+
+# SRAM clock drivers
+# Each SRAM clock pin gets a buffer of its own, which keeps the macro pin's 25 fF off the flops'
+# leaf nets. The buffer is fed from the net of the register tree, near the SRAM, whose arrival
+# clocks the SRAM a set lead ahead of the flops (CTS_MACRO_LEAD, slow corner). The SRAM inputs
+# have over 500 ps of setup to spare but need about 50 ps of hold, and the read data gains
+# the lead, so the lead saves hold buffers on every data and mask pin.
+set macro_lead [expr {[info exists ::env(CTS_MACRO_LEAD)] ? $::env(CTS_MACRO_LEAD) : 70}]
+set macro_buffer [expr {[info exists ::env(CTS_MACRO_BUFFER)] ? $::env(CTS_MACRO_BUFFER) : "BUFx12f_ASAP7_75t_L"}]
+set macro_master [[ord::get_db] findMaster $macro_buffer]
+estimate_parasitics -placement
+set index 0
+set leaves_of {}
+foreach entry $macro_clocks {
+  lassign $entry iterm root
+  set root_name [$root getName]
+  if {![dict exists $leaves_of $root_name]} {
+    set leaves [leaf_nets $root]
+    set total 0.0
+    set count 0
+    foreach leaf $leaves {
+      foreach term [$leaf getITerms] {
+        if {[$term isInputSignal] && [[$term getInst] getMaster] ne "NULL" && [[[$term getInst] getMaster] isSequential]} {
+          set total [expr {$total + [get_property [pin_of $term] arrival_max_rise]}]
+          incr count
+        }
+      }
+    }
+    set mean [expr {$count ? $total / $count : 0.0}]
+    dict set leaves_of $root_name [list $leaves $mean]
+    puts [format "cts: %d leaf nets behind %s, registers clocked at %.1f on average" [llength $leaves] $root_name $mean]
+  }
+  lassign [dict get $leaves_of $root_name] leaves mean
+  if {![llength $leaves]} {
+    $iterm connect $root
+    continue
+  }
+
+  # nearest leaf net, by its driver
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    if {[net_driver $leaf] eq ""} continue
+    lassign [[[net_driver $leaf] getInst] getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+
+  # The buffer is tried on the leaf net and on each net above it, and stays on the one whose
+  # arrival at the SRAM pin comes nearest the target.
+  set driver [odb::dbInst_create $block $macro_master "cts_macro_clock_$index"]
+  set net [odb::dbNet_create $block "cts_macro_clock_net_$index"]
+  $net setSigType CLOCK
+  set driver_input ""
+  foreach term [$driver getITerms] {
+    if {[$term isInputSignal]} {
+      set driver_input $term
+    } elseif {[$term isOutputSignal]} {
+      $term connect $net
+    }
+  }
+  $iterm connect $net
+  $driver setLocation [expr {$x - 2 * $dbu}] $y
+  $driver setPlacementStatus PLACED
+  set target [expr {$mean - $macro_lead}]
+  set chosen ""
+  set error 0
+  foreach candidate [concat [list $best] [nets_above $best]] {
+    if {[net_driver $candidate] eq ""} break
+    $driver_input connect $candidate
+    estimate_parasitics -placement
+    set miss [expr {abs([get_property [pin_of $iterm] arrival_max_rise] - $target)}]
+    if {$chosen eq "" || $miss < $error} {
+      set chosen $candidate
+      set error $miss
+    }
+    $driver_input disconnect
+  }
+  $driver_input connect $chosen
+  incr index
+}
+estimate_parasitics -placement
+foreach entry $macro_clocks {
+  set pin [pin_of [lindex $entry 0]]
+  puts [format "cts: %s clocked at %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+global_connect
+detailed_placement
+
+# budgets behind the tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# repair at both corners
+set hold_margin [expr {[info exists ::env(CTS_HOLD_MARGIN)] ? $::env(CTS_HOLD_MARGIN) : 10}]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -placement
+foreach corner $corners {
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 10 > $results/7_cts_setup_$corner.txt
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 10 > $results/7_cts_hold_$corner.txt
+}
+report_worst_slack -max > $results/7_cts_wns.txt
+report_tns > $results/7_cts_tns.txt
+report_worst_slack -min > $results/7_cts_whs.txt
+report_tns -min > $results/7_cts_ths.txt
+report_clock_skew > $results/7_cts_skew.txt
+report_cts -out_file $results/7_cts_tree.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $results/7_cts_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} > $results/7_cts_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/7_cts_electrical.txt
+report_design_area > $results/7_cts_area.txt
+report_cell_usage > $results/7_cts_cells.txt
+
+write_db $::env(FLOW_OUTPUT)

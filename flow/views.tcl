@@ -1,0 +1,21 @@
+# Views of a routed level for the level above: a LEF, or a Liberty model at one corner
+
+read_db $::env(FLOW_INPUT)
+source flow/corners.tcl
+
+# Every layer that the block uses is closed over its whole area, since the level above
+# crosses a partition only on the layer above its top layer.
+if {$::env(FLOW_VIEW) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUTPUT)
+  exit
+}
+
+# One corner a session, since with several loaded every view gets the slow clock-to-output.
+# The SDC leaves out the drivers and loads of the boundary, which the top's own timing adds;
+# a driving cell here would be counted into every arc of the model.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(FLOW_SPEF)
+report_clock_min_period
+write_timing_model -library_name $::env(FLOW_LIBRARY) -cell_name $::env(FLOW_TOP) $::env(FLOW_OUTPUT)
