@@ -12,6 +12,7 @@ THREADS ?= 4
 include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk
+include tb/bank.mk
 include model/model.mk
 include scripts/checks.mk
 

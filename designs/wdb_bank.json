@@ -36,7 +36,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=nocombine +seed=4",
+      "+test=alloc +seed=5",
+      "+test=sweep +seed=6",
+      "+test=order +seed=7",
+      "+test=full +seed=8",
+      "+test=starve +seed=9",
+      "+test=requeue +seed=10",
+      "+test=genclear +seed=11",
+      "+test=reset +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
