@@ -560,7 +560,13 @@ A write in one cycle is visible to a read lookup in the next. A read captured
 at the same edge as a write does not see it. A drain load's parity error
 pulses ev_parity in the cycle the load is checked, which is not tied to any
 request edge. After a bank reset all entries are FREE, drn_req is low and
-all outputs are 0.
+all outputs but fwd_data and drn_data are 0.
+
+The bank's rst_n passes a register at its pin like every other input, so the
+bank enters and leaves reset one edge after the pin. At the first edge that
+captures rst_n low the outputs may still carry traffic, and a request captured
+at the first edge with rst_n high is dropped. The top never sends one then,
+because its own registers leave reset later.
 
 While requeue is high, SENT entries go back to CLOSED and keep their
 generation, writes keep merging, and the top gives no grant. Lines requeued
