@@ -10,14 +10,17 @@ lock:
 # RTL-level sign-off subset of one level: lock, design description, bench and mutants
 .PHONY: $(addprefix signoff-rtl-,$(LEVELS))
 $(addprefix signoff-rtl-,$(LEVELS)): signoff-rtl-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_RTL_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/rtl_$*
+	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_RTL_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rtl_$*
 
-SIGNOFF_RTL_CHECKS ?= lock,design,bench
+SIGNOFF_RTL_CHECKS ?= lock,design,bench,coverage,mutants
+
+# The sign-off command's own parallel runs; the flow keeps its pinned THREADS.
+SIGNOFF_JOBS ?= 8
 
 # constraints and taps on the placed layout
 .PHONY: $(addprefix signoff-early-,$(LEVELS))
 $(addprefix signoff-early-,$(LEVELS)): signoff-early-%: $(BUILD)/%/5_place.odb
-	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/placed.def -j $(THREADS) --out $(BUILD)/signoff/early_$*
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_$*
 
 CI_STEPS := lock signoff-rtl-wdb_top signoff-rtl-wdb_bank rules-test slvt-test wdb_bank-all wdb_bank-abstract \
   wdb_top-all signoff-early-wdb_bank signoff-early-wdb_top floorplan-test floorplan-check slvt-share
