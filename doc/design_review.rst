@@ -150,3 +150,33 @@ plan, section Review cases.
        leaves it one free read slot.
      - bank bench run starve, top bench run directed (forward storm), pipeline
        model
+   * - M1
+     - Found by the message model. After a joint reset the link delivers the
+       old completion of entry 0 and then raises link_clean. The completion
+       is still in the completion FIFO when the first new grant makes entry 0
+       SENT with the cleared generation, and it frees the new line.
+     - high
+     - The link side counts link_clean only while its view of the completion
+       FIFO is empty, so every completion taken before link_clean has been
+       popped before grants resume.
+     - message model (fault variant 3), top bench run reset_both
+   * - M2
+     - Found by the pipeline model. With the chooser told to skip its current
+       choice always, a full bank whose choice register still names a busy
+       entry keeps skipping the one entry that is freed, and a write reaches
+       B1 with no choice.
+     - high
+     - The current choice is skipped only while it is valid.
+     - pipeline model (fault variant 4), bank bench run full
+   * - P1
+     - Found at the top's first routing. The write bus, the forward and
+       result returns and the drain return cross up to 550 um of the strip in
+       one cycle. After routing they miss 952 ps by up to 167 ps, with the
+       gates and repeaters taking 400 to 700 ps of each path.
+     - high
+     - Not fixed yet. Layer ranges for the long nets, repair on global routes
+       and deeper merge-stage fences were tried. The next step is a register
+       stage in each half of the chains and of the write bus, which adds a
+       cycle to every bank's latency and needs this review again before it is
+       built.
+     - runs wdb_top_route (top_groute_1 to top_final_1)
