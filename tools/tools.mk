@@ -42,7 +42,7 @@ $(BUILD)/%/eq/verdict.txt: $(BUILD)/%/eq/net.v $$($$*_RTL) tools/tools.mk
 	  echo "  - ['out/net.v', 'out/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$($*_TOP)'"; \
 	  echo "verilog_design2_top: '$($*_TOP)'"; \
-	  echo "liberty_files: [$$(printf "'%s', " $(EQ_LIBS) $(filter-out $(BUILD)/%,$($*_BLACKBOX_LIBS)) | sed 's/, $$//')]"; \
+	  echo "liberty_files: [$$(printf "'%s', " $(abspath $(EQ_LIBS) $($*_BLACKBOX_LIBS)) | sed 's/, $$//')]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
