@@ -261,7 +261,7 @@ flow-all: wdb_bank-all wdb_bank-final-rules wdb_bank-gds wdb_bank-views
 wdb_bank_CLOCKS := clk
 wdb_top_CLOCKS := clk lclk
 wdb_bank_LAST_ODB ?= $(BUILD)/wdb_bank/final.odb
-wdb_top_LAST_ODB ?= $(BUILD)/wdb_top/5_place.odb
+wdb_top_LAST_ODB ?= $(BUILD)/wdb_top/final.odb
 
 $(BUILD)/%/eq/net.v: $$($$*_LAST_ODB) flow/netlist.tcl
 	@mkdir -p $(@D)

@@ -22,8 +22,15 @@ SIGNOFF_JOBS ?= 8
 $(addprefix signoff-early-,$(LEVELS)): signoff-early-%: $(BUILD)/%/5_place.odb
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_$*
 
-CI_STEPS := lock signoff-rtl-wdb_top signoff-rtl-wdb_bank rules-test slvt-test wdb_bank-all wdb_bank-abstract \
-  wdb_top-all signoff-early-wdb_bank signoff-early-wdb_top floorplan-test floorplan-check slvt-share
+# placement, macros, grid, routing and slack of a routed level, against the pending list
+.PHONY: $(addprefix signoff-layout-,$(LEVELS))
+$(addprefix signoff-layout-,$(LEVELS)): signoff-layout-%: $(BUILD)/%/final.gds
+	$(SIGNOFF) run signoff/$*.toml --only placement,macros,grid,routing,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/layout_$*
+
+CI_STEPS := lock signoff-rtl-wdb_bank signoff-rtl-wdb_top rules-test slvt-test floorplan-test \
+  wdb_bank-gds wdb_bank-views wdb_bank-final-rules equivalence-wdb_bank signoff-early-wdb_bank signoff-layout-wdb_bank \
+  wdb_top-gds wdb_top-final-rules equivalence-wdb_top signoff-early-wdb_top signoff-layout-wdb_top \
+  floorplan-check slvt-share
 
 .PHONY: ci
 ci:
