@@ -71,7 +71,10 @@
       "+test=directed +seed=1",
       "+test=reset_core +seed=4",
       "+test=reset_link +seed=5",
-      "+test=reset_both +seed=6"
+      "+test=reset_both +seed=6",
+      "+test=drain_order +seed=7",
+      "+test=generations +seed=8",
+      "+test=stalls +seed=9"
     ]
   },
   "spec": "doc/plan.rst",
