@@ -1,4 +1,4 @@
-# wdb_top: the top level, with the eight banks as hardened blocks placed from their abstract
+# wdb_top: the top level, with the eight banks as hardened blocks placed from their views
 
 WDB_BANK_LEF ?= $(BUILD)/wdb_bank/wdb_bank.lef
 WDB_BANK_LIB ?= $(BUILD)/wdb_bank/wdb_bank_ss.lib
@@ -19,14 +19,18 @@ wdb_top_KEEP := top_merge_north top_merge_south
 # Channels between banks are 10 um, rounded up to the pins' grid (12 at most). The north band takes 55%
 # of the height that the banks leave, and neither band goes below the floor that its wires need.
 # Chains 0 to 31 are the banks' own, so the top's four start at 32.
-wdb_top_ENV := FLOW_SIGNAL_LAYERS=M2-M7 SDC_SCAN_FREE=1 \
+# The merge fences are deep enough for the gates of a stage to stand in a rank of rows, so that the
+# bits of a chain pass along the band at as many heights: 80 rows in the north for the 515 forward
+# bits, and 40 in the south, where the FIFO memories leave 22.8 um of band over them at the middle.
+# SLVT is barred in every layout stage of the top, whose paths are bound by wire, not by gates.
+wdb_top_ENV := FLOW_SIGNAL_LAYERS=M2-M7 SDC_SCAN_FREE=1 FLOW_DONT_USE="$(FLOW_DONT_USE) *_ASAP7_75t_SL" \
   TOP_BANK_CHANNEL=10 TOP_EDGE=5 TOP_NORTH_SHARE=0.55 TOP_NORTH_FLOOR=55 TOP_SOUTH_FLOOR=45 \
-  TOP_MEMORY_CHANNEL=8 TOP_MERGE_DEPTH=5.4 \
+  TOP_MEMORY_CHANNEL=8 TOP_MERGE_DEPTH_NORTH=21.6 TOP_MERGE_DEPTH_SOUTH=10.8 \
   FLOW_SCAN_CHAINS="clk 3 lclk 1" FLOW_SCAN_FIRST=32 FLOW_CLOCK_PORTS="clk lclk"
 
 $(eval $(call flow_level,wdb_top))
 
-# The top is synthesized against the bank's placed abstract.
+# The top is synthesized against the bank's timing model.
 $(BUILD)/wdb_top/stamps/synth: $(WDB_BANK_LIB) $(WDB_BANK_LEF)
 
 # demand at the band cuts between banks, from the global-route trial
@@ -37,5 +41,108 @@ $(BUILD)/wdb_top/cuts.txt: $(BUILD)/wdb_top/6_groute.odb flow/top/cuts.tcl
 
 .PHONY: wdb_top-cuts
 wdb_top-cuts: $(BUILD)/wdb_top/cuts.txt
-wdb_top-all: wdb_top-cuts
+
+# repair at global route
+# Nets whose pins span over 60 um keep to M4-M7 in this stage and get a repeater every 120 um at most.
+wdb_top_REPAIR_ENV := TOP_LONG_NET=60 TOP_REPEATER_SPAN=120
+
+$(BUILD)/wdb_top/stamps/repair: $(BUILD)/wdb_top/5_place.odb FORCE
+	@STAMP_SETTINGS='$(wdb_top_REPAIR_ENV)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/place flow/top/groute_repair.tcl
+
+$(BUILD)/wdb_top/6_repair.odb: $(BUILD)/wdb_top/stamps/repair
+	$(wdb_top_RUN) $(wdb_top_REPAIR_ENV) FLOW_INPUT=$(BUILD)/wdb_top/5_place.odb FLOW_OUTPUT=$@ \
+	  $(PNR) -log $(BUILD)/wdb_top/6_repair.log flow/top/groute_repair.tcl > /dev/null
+
+# layers of the worst paths' wires, at each global-route database
+$(BUILD)/wdb_top/%_path_layers.txt: $(BUILD)/wdb_top/%.odb flow/top/path_layers.tcl
+	$(wdb_top_RUN) FLOW_INPUT=$< PATH_REPORT=$@.part PATH_COUNT=40 \
+	  $(PNR) -log $(BUILD)/wdb_top/$*_path_layers.log flow/top/path_layers.tcl > /dev/null
+	mv $@.part $@
+
+.PHONY: wdb_top-repair
+wdb_top-repair: $(BUILD)/wdb_top/6_repair.odb $(BUILD)/wdb_top/6_repair_path_layers.txt
+wdb_top-all: wdb_top-cuts wdb_top-repair
 flow-all: wdb_top-all
+
+# Back end. The tree starts from the repair at global route, the top routes with its own script, and
+# the GDS takes the bank's own layout along with the kit's cells.
+wdb_top_CTS_ENV := CTS_MAX_SKEW=25 CTS_MAX_SLEW=45 CTS_MACRO_LEAD=70 CTS_HOLD_MARGIN=10
+wdb_top_ROUTE_ENV := ROUTE_HOLD_MARGIN=5
+wdb_top_ECO_ENV := ECO_HOLD_MARGIN=2
+WDB_BANK_GDS ?= $(BUILD)/wdb_bank/final.gds
+
+$(BUILD)/wdb_top/stamps/cts: $(BUILD)/wdb_top/6_repair.odb FORCE
+	@STAMP_SETTINGS='$(wdb_top_CTS_ENV)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/repair flow/corners.tcl flow/cts.tcl
+
+$(BUILD)/wdb_top/7_cts.odb: $(BUILD)/wdb_top/stamps/cts
+	$(wdb_top_RUN) $(wdb_top_CTS_ENV) FLOW_CORNERS='slow fast' FLOW_INPUT=$(BUILD)/wdb_top/6_repair.odb FLOW_OUTPUT=$@ \
+	  $(PNR) -log $(BUILD)/wdb_top/7_cts.log flow/cts.tcl > /dev/null
+
+$(BUILD)/wdb_top/stamps/route: $(BUILD)/wdb_top/7_cts.odb FORCE
+	@STAMP_SETTINGS='$(wdb_top_ROUTE_ENV) $(FLOW_FILL_CELLS)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/cts flow/top/route.tcl $(FLOW_ROUTE_HOOK)
+
+$(BUILD)/wdb_top/8_route.odb: $(BUILD)/wdb_top/stamps/route
+	$(wdb_top_RUN) $(wdb_top_ROUTE_ENV) FLOW_CORNERS='slow fast' FLOW_INPUT=$(BUILD)/wdb_top/7_cts.odb FLOW_OUTPUT=$@ \
+	  $(PNR) -log $(BUILD)/wdb_top/8_route.log flow/top/route.tcl > /dev/null
+
+$(BUILD)/wdb_top/stamps/eco: $(BUILD)/wdb_top/8_route.odb FORCE
+	@STAMP_SETTINGS='$(wdb_top_ECO_ENV) $(FLOW_FILL_CELLS)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/route flow/eco.tcl $(FLOW_ECO_HOOK) $(FLOW_ROUTE_HOOK)
+
+$(BUILD)/wdb_top/9_eco.odb: $(BUILD)/wdb_top/stamps/eco
+	$(wdb_top_RUN) $(wdb_top_ECO_ENV) FLOW_CORNERS='slow fast' FLOW_INPUT=$(BUILD)/wdb_top/8_route.odb FLOW_OUTPUT=$@ \
+	  $(PNR) -log $(BUILD)/wdb_top/9_eco.log flow/eco.tcl > /dev/null
+
+$(BUILD)/wdb_top/stamps/final: $(BUILD)/wdb_top/9_eco.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/eco flow/final.tcl
+
+$(BUILD)/wdb_top/final.odb: $(BUILD)/wdb_top/stamps/final
+	$(wdb_top_RUN) FLOW_CORNERS='slow fast' FLOW_INPUT=$(BUILD)/wdb_top/9_eco.odb FLOW_OUTPUT=$@ \
+	  $(PNR) -log $(BUILD)/wdb_top/final.log flow/final.tcl > /dev/null
+
+$(BUILD)/wdb_top/final.def $(BUILD)/wdb_top/final.v $(BUILD)/wdb_top/final.spef: $(BUILD)/wdb_top/final.odb
+
+$(BUILD)/wdb_top/final_rules_check.txt: $(BUILD)/wdb_top/final.odb flow/rules/check.tcl
+	$(wdb_top_RUN) FLOW_INPUT=$< CHECK_REPORT=$@.part \
+	  $(PNR) -log $(BUILD)/wdb_top/final_rules_check.log flow/rules/check.tcl > /dev/null
+	mv $@.part $@
+
+$(BUILD)/wdb_top/final.gds: $(BUILD)/wdb_top/final.def $(WDB_BANK_GDS) flow/gds.py
+	GDS_TOP=wdb_top GDS_DEF=$< GDS_OUTPUT=$@.part GDS_TECH=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  GDS_LEFS='$(KIT_LEF)/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS) $(wdb_top_MACRO_LEFS)' \
+	  GDS_FILES='$(FLOW_CELL_GDS) $(WDB_BANK_GDS)' GDS_BLACK_BOXES='$(FLOW_BLACK_BOXES)' \
+	  $(PYTHON_EXE) flow/gds.py > $(BUILD)/wdb_top/gds.log 2>&1 || { tail -5 $(BUILD)/wdb_top/gds.log; exit 1; }
+	mv $@.part $@
+
+$(BUILD)/wdb_top/routed.png: $(BUILD)/wdb_top/final.def flow/routed_picture.tcl
+	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_MACRO_LEFS='$(wdb_top_MACRO_LEFS)' PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $(THREADS) flow/routed_picture.tcl > $(BUILD)/wdb_top/routed_picture.log 2>&1
+
+# functional-mode timing of the routed top, with scan_en held at 0
+$(BUILD)/wdb_top/final_func.txt: $(BUILD)/wdb_top/final.odb flow/top/func_timing.tcl $(wdb_top_SDC)
+	$(wdb_top_RUN) FLOW_CORNERS='slow fast' FLOW_INPUT=$< FLOW_SPEF=$(BUILD)/wdb_top/final.spef TIMING_REPORT=$@ \
+	  $(PNR) -log $(BUILD)/wdb_top/final_func.log flow/top/func_timing.tcl > /dev/null
+
+# hand-off views, each in a session of its own
+$(BUILD)/wdb_top/wdb_top.lef: $(BUILD)/wdb_top/final.odb flow/views.tcl
+	$(wdb_top_RUN) FLOW_CORNERS=slow FLOW_INPUT=$< FLOW_VIEW=lef FLOW_OUTPUT=$@ \
+	  $(PNR) -log $(BUILD)/wdb_top/view_lef.log flow/views.tcl > /dev/null
+
+$(BUILD)/wdb_top/wdb_top_%.lib: $(BUILD)/wdb_top/final.odb flow/views.tcl $(wdb_top_SDC)
+	$(wdb_top_RUN) FLOW_CORNERS=$(view_corner_$*) FLOW_INPUT=$< FLOW_SPEF=$(BUILD)/wdb_top/final.spef \
+	  FLOW_VIEW=lib FLOW_LIBRARY=wdb_top_$* FLOW_OUTPUT=$@ \
+	  $(PNR) -log $(BUILD)/wdb_top/view_$*.log flow/views.tcl > /dev/null
+
+$(BUILD)/wdb_top/wdb_top.sdc: $(BUILD)/wdb_top/final.odb flow/top/sdc.tcl $(wdb_top_SDC)
+	$(wdb_top_RUN) FLOW_CORNERS=slow FLOW_INPUT=$< FLOW_OUTPUT=$@ \
+	  $(PNR) -log $(BUILD)/wdb_top/view_sdc.log flow/top/sdc.tcl > /dev/null
+
+.PHONY: wdb_top-cts wdb_top-route wdb_top-eco wdb_top-final wdb_top-final-rules wdb_top-gds wdb_top-views
+wdb_top-cts: $(BUILD)/wdb_top/7_cts.odb
+wdb_top-route: $(BUILD)/wdb_top/8_route.odb
+wdb_top-eco: $(BUILD)/wdb_top/9_eco.odb
+wdb_top-final: $(BUILD)/wdb_top/final.odb $(BUILD)/wdb_top/final_func.txt
+wdb_top-final-rules: $(BUILD)/wdb_top/final_rules_check.txt
+wdb_top-gds: $(BUILD)/wdb_top/final.gds $(BUILD)/wdb_top/routed.png
+wdb_top-views: $(BUILD)/wdb_top/wdb_top.lef $(foreach corner,ss tt ff,$(BUILD)/wdb_top/wdb_top_$(corner).lib) \
+  $(BUILD)/wdb_top/wdb_top.sdc
+flow-all: wdb_top-final wdb_top-final-rules wdb_top-gds wdb_top-views

@@ -122,12 +122,12 @@ proc pin_span {inst side} {
   list [microns [tcl::mathfunc::min {*}$xs]] [microns [tcl::mathfunc::max {*}$xs]]
 }
 
-set merge_depth $::env(TOP_MERGE_DEPTH)
 for {set index 0} {$index < 8} {incr index} {
   set bank [$block findInst u_bank$index]
   set bottom [microns [[$bank getBBox] yMin]]
   set top [microns [[$bank getBBox] yMax]]
   foreach side {north south} {
+    set merge_depth $::env(TOP_MERGE_DEPTH_[string toupper $side])
     lassign [pin_span $bank $side] low high
     if {$side eq "north"} {
       set fence [list [expr {$low - 1}] $top [expr {$high + 1}] [expr {$top + $merge_depth}]]
