@@ -7,3 +7,10 @@ bank_cts_2,wdb_bank,clock tree,37.7,0.0,8.8,,,6252,SRAM clocks 70 ps ahead of th
 bank_route_1,wdb_bank,detailed route,53.7,0.0,3.1,9,0,6318,extracted; 9 gcell edges over the 25% adjusted capacity with free tracks; 1 clock net jogged on M4 and was routed again
 bank_final_1,wdb_bank,final,56.2,0.0,2.9,,0,6318,whole sign-off: FAIL on gatesim/power/ir (bench scan_out check) and record; rules check clean
 bank_final_2,wdb_bank,final,53.9,0.0,10.3,,0,6358,ECO hold margin 8 ps; 533 buffers and 56 resized; router 0 violations; rules check clean
+top_groute_2,wdb_top,repair at global route,-1066,,,,,,placement repeaters out; nets over 60 um on M4-M7; legalizing the repair moved cells up to 153 um and the incremental route overflowed by 1144205 tracks; stopped
+top_groute_3,wdb_top,repair at global route,-203.5,-88138,,6820,,88781,setup repair on M4/M5 estimates before routing and on global routes after; forward chain 13 repeaters for 515 um; SLVT 0%
+top_groute_4,wdb_top,repair at global route,-264.8,-30087,,16677,,,merge fences 21.6 um in both bands with gates in rows by pin rank; forward chain -100 ps; south middle asked 388%
+top_groute_5,wdb_top,repair at global route,-271.2,-39323,,1604,,93070,routed bank views; merge fences 21.6 um north and 10.8 um south; 16 to 33 repeaters on each failing chain
+top_route_1,wdb_top,detailed route,,,,,481954,,long nets held to M4-M7; router stopped after its first pass with M6 and M4 shorts in the merge fences
+top_final_1,wdb_top,final,-167.4,-12448,5.3,310,0,90335,all layers open to the router; extracted; functional mode; write bus into u_bank0 -167 ps with 33 repeaters
+bank_ir_1,wdb_bank,final,37.0,0.0,9.6,79,0,6445,four 0.216 um M5 pairs over each SRAM with one on its middle; core M5 straps every 2.7 um from 1.35 um; M6 straps and pins unchanged; IR 0.28% on VDD and 0.27% on VSS at 82.1 mW (was 1.005% and 1.068%); sign-off setup +48.3 ps; rules check clean

@@ -31,7 +31,11 @@ set strap_offset [expr {$strap_centre - $core_low}]
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# At a 5.4 um pitch a strong clock buffer midway between two straps dropped nearly 0.5%. The taps
+# cut the rows within 2 um of an SRAM, so the rows beside the band are only 2.4 um long at the west
+# edge, where the SRAM clock buffers sit, and the 1.35 um offset puts a pair in their middle. Some
+# other offsets fill pin channels with 24 nm straps whose V5 has no M5 enclosure (V5.M5.EN.1).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
   -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
@@ -42,11 +46,18 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6} -cut_pitch {0.072 0.08}
 
 # SRAM grids
-# The SRAM's supply pins are M4 bars across its whole width, so two pairs of M5 straps reach
-# each bar twice and carry it up to the M6 straps. More pairs would take the M5 tracks that the
-# forward data needs to cross the SRAM row.
+# The SRAM's supply pins are M4 bars across its whole width. The drop analysis draws the SRAM's
+# current from the middle of each bar, so one pair of M5 straps sits on the middle and the others
+# follow at 2 um. Four pairs of 0.216 um give three V5 cuts at each M6 crossing and leave about
+# 126 of the 174 M5 tracks over the SRAM, where the forward data crossed on up to 68 of them.
+set sram_width [expr {[[[ord::get_db] findMaster fakeregfile_64x64] getWidth] / double($dbu)}]
+set sram_strap_width 0.216
+set sram_strap_spacing 0.072
+set sram_strap_pitch 2.0
+set sram_strap_offset [expr {$sram_width / 2 - $sram_strap_pitch - ($sram_strap_width + $sram_strap_spacing) / 2}]
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.0 -offset 1.6
+add_pdn_stripe -grid sram -layer M5 -width $sram_strap_width -spacing $sram_strap_spacing \
+  -pitch $sram_strap_pitch -offset $sram_strap_offset
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6} -cut_pitch {0.072 0.08}
 
