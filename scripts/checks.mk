@@ -27,9 +27,24 @@ $(addprefix signoff-early-,$(LEVELS)): signoff-early-%: $(BUILD)/%/5_place.odb
 $(addprefix signoff-layout-,$(LEVELS)): signoff-layout-%: $(BUILD)/%/final.gds
 	$(SIGNOFF) run signoff/$*.toml --only placement,macros,grid,routing,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/layout_$*
 
-CI_STEPS := lock signoff-rtl-wdb_bank signoff-rtl-wdb_top rules-test slvt-test floorplan-test \
-  wdb_bank-gds wdb_bank-views wdb_bank-final-rules equivalence-wdb_bank signoff-early-wdb_bank signoff-layout-wdb_bank \
-  wdb_top-gds wdb_top-final-rules equivalence-wdb_top signoff-early-wdb_top signoff-layout-wdb_top \
+# own checks of a routed level against their rows in signoff/pending (keys LEVEL_rules)
+.PHONY: $(addprefix rules-final-,$(LEVELS))
+$(addprefix rules-final-,$(LEVELS)): rules-final-%:
+	scripts/pending_gate.sh $*_rules $(MAKE) --no-print-directory $*-final-rules
+
+# The gate must fail on a check that fails unlisted and on a listed check that passes.
+.PHONY: pending-gate-test
+pending-gate-test:
+	@if PENDING=tests/cases/pending_sample scripts/pending_gate.sh other_rules false > /dev/null; then \
+	  echo "pending-gate-test: an unlisted failure passed"; exit 1; fi
+	@if PENDING=tests/cases/pending_sample scripts/pending_gate.sh sample_rules true > /dev/null; then \
+	  echo "pending-gate-test: a listed pass passed"; exit 1; fi
+	@PENDING=tests/cases/pending_sample scripts/pending_gate.sh sample_rules false
+	@echo "pending-gate-test: both bad cases fail"
+
+CI_STEPS := lock signoff-rtl-wdb_bank signoff-rtl-wdb_top rules-test slvt-test floorplan-test pending-gate-test \
+  wdb_bank-gds wdb_bank-views rules-final-wdb_bank equivalence-wdb_bank signoff-early-wdb_bank signoff-layout-wdb_bank \
+  wdb_top-gds rules-final-wdb_top equivalence-wdb_top signoff-early-wdb_top signoff-layout-wdb_top \
   floorplan-check slvt-share
 
 .PHONY: ci
