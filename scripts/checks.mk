@@ -229,3 +229,15 @@ OWN_CHECKS := floorplan-test floorplan-check slvt-test slvt-share scan-shift sca
 .PHONY: own-checks
 own-checks:
 	scripts/run_steps.sh $(OWN_CHECKS)
+
+# Whole sign-off: every level rebuilt to GDS and views, the command at the bank and then at the
+# top, and the project's own checks. Runs outside CI.
+.PHONY: signoff $(addprefix signoff-whole-,$(LEVELS))
+$(addprefix signoff-whole-,$(LEVELS)): signoff-whole-%: $(BUILD)/%/final.gds
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+
+SIGNOFF_STEPS := wdb_bank-gds wdb_bank-views wdb_top-gds wdb_top-views signoff-whole-wdb_bank signoff-whole-wdb_top \
+  rules-final-wdb_bank rules-final-wdb_top own-checks
+
+signoff:
+	scripts/run_steps.sh $(SIGNOFF_STEPS)
