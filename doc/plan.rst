@@ -649,10 +649,11 @@ need a reason from a report, a review finding or a failing test.
 The outline at freeze follows from the bank. Its cells and SRAMs at 60%
 utilization give 115.182 × 82.89 um. Eight banks, seven 10.098 um channels
 (the bank pitch is rounded to the 0.144 um pin grid) and a 5 um edge at each
-end make the strip 1003.05 um wide. The 5:1 ratio then sets the height at
-200.61 um, and the 117.7 um left over the bank row is split 55% north and 45%
-south, which is 64.8 um and 52.9 um, above the bands' floors of 55 um and 45 um
-from their tracks. The die is 1003.05 × 200.61 um, 0.2012 mm².
+end need 1002.14 um. The 5:1 ratio gives a height of 200.43 um, which is
+rounded up to whole rows (0.27 um) as 200.61 um, and the width is five times
+that, 1003.05 um. The 117.7 um left over the bank row is split 55% north and
+45% south, which is 64.8 um and 52.9 um, above the bands' floors of 55 um and
+45 um from their tracks. The die is 1003.05 × 200.61 um, 0.2012 mm².
 
 Floorplan
 =========
