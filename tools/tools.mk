@@ -59,4 +59,5 @@ $(BUILD)/%/eq/verdict.txt: $(BUILD)/%/eq/net.v $$($$*_RTL) tools/tools.mk
 # router's own per-net setting, and those that still jog off them are routed again after the ECO.
 FLOW_ROUTE_HOOK := tools/hooks/clock_layers.tcl
 FLOW_ECO_HOOK := tools/hooks/clock_jogs.tcl
-export FLOW_ROUTE_HOOK FLOW_ECO_HOOK
+FLOW_NET_LAYER_HOOK := tools/hooks/net_layers.tcl
+export FLOW_ROUTE_HOOK FLOW_ECO_HOOK FLOW_NET_LAYER_HOOK
