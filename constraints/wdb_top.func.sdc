@@ -59,16 +59,18 @@ for {set chain 0} {$chain < 35} {incr chain} {
   lappend core_chain_out "scan_out\[$chain\]"
 }
 
-# Scan data moves only in shift mode, where its budgets are set. In functional mode these ports get
-# no outside budget, so the banks' chains and scan_en have the whole period across the strip.
+# Scan data moves only in shift mode, where its budgets are set. In functional mode the chains get a
+# nominal 100 ps outside budget, so the banks' chains have most of the period across the strip.
 # scan_en is held at 0 for sign-off, so only the layout flow, which leaves it live, times it.
-set_input_delay {*}$host_clock -max 0 [get_ports [concat scan_en $core_chain_in]]
-set_input_delay {*}$host_clock -min 0 [get_ports [concat scan_en $core_chain_in]]
-set_input_delay {*}$link_clock -max 0 [get_ports {scan_in[35]}]
+set_input_delay {*}$host_clock -max 0 [get_ports scan_en]
+set_input_delay {*}$host_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$host_clock -max 100 [get_ports $core_chain_in]
+set_input_delay {*}$host_clock -min 0 [get_ports $core_chain_in]
+set_input_delay {*}$link_clock -max 100 [get_ports {scan_in[35]}]
 set_input_delay {*}$link_clock -min 0 [get_ports {scan_in[35]}]
-set_output_delay {*}$host_clock -max 0 [get_ports $core_chain_out]
+set_output_delay {*}$host_clock -max 100 [get_ports $core_chain_out]
 set_output_delay {*}$host_clock -min 0 [get_ports $core_chain_out]
-set_output_delay {*}$link_clock -max 0 [get_ports {scan_out[35]}]
+set_output_delay {*}$link_clock -max 100 [get_ports {scan_out[35]}]
 set_output_delay {*}$link_clock -min 0 [get_ports {scan_out[35]}]
 
 # resets

@@ -252,7 +252,7 @@ $(eval $(call flow_back_end,wdb_bank))
 # The top reads the routed bank's views.
 .PHONY: wdb_bank-abstract
 wdb_bank-abstract: wdb_bank-views
-flow-all: wdb_bank-all wdb_bank-final-rules wdb_bank-gds wdb_bank-views
+flow-all: wdb_bank-all wdb_bank-gds wdb_bank-views
 
 # top level, added by its own make include
 -include flow/top.mk

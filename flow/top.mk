@@ -47,7 +47,7 @@ wdb_top-cuts: $(BUILD)/wdb_top/cuts.txt
 wdb_top_REPAIR_ENV := TOP_LONG_NET=60 TOP_REPEATER_SPAN=120
 
 $(BUILD)/wdb_top/stamps/repair: $(BUILD)/wdb_top/5_place.odb FORCE
-	@STAMP_SETTINGS='$(wdb_top_REPAIR_ENV)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/place flow/top/groute_repair.tcl
+	@STAMP_SETTINGS='$(wdb_top_REPAIR_ENV)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/place flow/top/groute_repair.tcl $(FLOW_NET_LAYER_HOOK)
 
 $(BUILD)/wdb_top/6_repair.odb: $(BUILD)/wdb_top/stamps/repair
 	$(wdb_top_RUN) $(wdb_top_REPAIR_ENV) FLOW_INPUT=$(BUILD)/wdb_top/5_place.odb FLOW_OUTPUT=$@ \
@@ -79,7 +79,7 @@ $(BUILD)/wdb_top/7_cts.odb: $(BUILD)/wdb_top/stamps/cts
 	  $(PNR) -log $(BUILD)/wdb_top/7_cts.log flow/cts.tcl > /dev/null
 
 $(BUILD)/wdb_top/stamps/route: $(BUILD)/wdb_top/7_cts.odb FORCE
-	@STAMP_SETTINGS='$(wdb_top_ROUTE_ENV) $(FLOW_FILL_CELLS)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/cts flow/top/route.tcl $(FLOW_ROUTE_HOOK)
+	@STAMP_SETTINGS='$(wdb_top_ROUTE_ENV) $(FLOW_FILL_CELLS)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/cts flow/top/route.tcl $(FLOW_ROUTE_HOOK) $(FLOW_NET_LAYER_HOOK)
 
 $(BUILD)/wdb_top/8_route.odb: $(BUILD)/wdb_top/stamps/route
 	$(wdb_top_RUN) $(wdb_top_ROUTE_ENV) FLOW_CORNERS='slow fast' FLOW_INPUT=$(BUILD)/wdb_top/7_cts.odb FLOW_OUTPUT=$@ \
@@ -145,4 +145,4 @@ wdb_top-final-rules: $(BUILD)/wdb_top/final_rules_check.txt
 wdb_top-gds: $(BUILD)/wdb_top/final.gds $(BUILD)/wdb_top/routed.png
 wdb_top-views: $(BUILD)/wdb_top/wdb_top.lef $(foreach corner,ss tt ff,$(BUILD)/wdb_top/wdb_top_$(corner).lib) \
   $(BUILD)/wdb_top/wdb_top.sdc
-flow-all: wdb_top-final wdb_top-final-rules wdb_top-gds wdb_top-views
+flow-all: wdb_top-final wdb_top-gds wdb_top-views

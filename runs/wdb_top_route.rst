@@ -120,10 +120,20 @@ exceptions passed. These failed::
   FAIL  sdc     no [[timing.port]] for the scan ports, and none in shift mode
   FAIL  levels  wdb_bank: no run of its own has judged this GDS
 
+drc ran alone afterwards on 425 of the die's 2,121 windows in 82 minutes and
+failed on three items: 144 V7.M7.EN.1 markers along y = 198.86 um, where the
+top grid's M7 straps end on their V7 cuts under the north edge, two
+V5.M5.EN.1 markers inside the merged banks, and the bank cell in the GDS,
+which no longer matches the bank's current library. 292,943 markers lie in
+rules that stock blocks break too.
+
 The crossings were listed from the check's own drafts, with the Gray pointers
 and the reset handshake as synchronizers and the Req and completion FIFO words
-as qualified data. The port entries for the scan ports and for shift mode were
-added after the run. The power figure is 137.5 mW on the workload.
+as qualified data. Port entries for the host and link ports and the chains in
+shift mode were added after the run, and a second run of the sdc check passed
+them. The scan ports still fail in functional mode, where the SDC gives them
+0 ns of outside delay and the check wants a budget above 0. The power figure
+is 137.5 mW on the workload.
 
 Open points
 -----------

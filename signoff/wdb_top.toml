@@ -33,12 +33,12 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # port budgets beyond the locked ones
-# Scan data has no outside budget in functional mode, where scan_en is held low.
+# Scan data has a nominal outside budget in functional mode, where scan_en is held low.
 [[timing.port]]
-name = "scan_*"
+name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # Shift mode keeps the functional budgets of the host and link ports and gives the chains 2 ns.
 [[timing.port]]

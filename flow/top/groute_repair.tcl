@@ -117,7 +117,8 @@ foreach net [$block getNets] {
   }
 }
 puts "groute_repair: [llength $long_nets] nets longer than $::env(TOP_LONG_NET) um on M4-M7"
-set_net_routing -layers M4-M7 [get_nets $long_nets]
+source $::env(FLOW_NET_LAYER_HOOK)
+hold_net_layers [get_nets $long_nets] M4-M7
 
 # Estimates before the routes take M4 along the band and M5 across it, the layers of the long nets.
 set_wire_rc -signal -layers {M4 M5}

@@ -10,7 +10,8 @@ set block [ord::get_db_block]
 # All signal layers are open again to the long band nets. Held to M4-M7 as in the repair at global
 # route, they left the detailed router 482,000 violations, most of them M6 and M4 shorts in the
 # merge fences, where it stopped. With every layer open it finished clean.
-set_net_routing -reset [get_nets [lmap net [$block getNets] {
+source $::env(FLOW_NET_LAYER_HOOK)
+release_net_layers [get_nets [lmap net [$block getNets] {
   expr {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] ? [$net getName] : [continue]}
 }]]
 
