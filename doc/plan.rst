@@ -593,7 +593,15 @@ placed total is 8 × 23,781 + 58,478 = 248,726 before the clock trees and hold
 repair, which add several thousand more. A trial synthesis at 28 entries gave
 23,521 cells a bank, 2,733 more than at 24, so 28 entries would put the placed
 total near 270,000 before the trees and hold repair. ENTRIES therefore stays
-at 24, the count nearest 260,000.
+at 24, the count nearest 260,000 at that point.
+
+After routing the total is higher than planned: 28,896 placed cells a bank
+(3,968 of them hold buffers, most on scan paths between gated branches) and
+82,333 at the top, about 313,500 in all. The top's excess is the repeaters on
+the buses that cross the strip. Fewer entries cannot bring the total back,
+since 22 entries would save only about 15,000 cells and fewer than 22 would
+miss the sustained rate of 0.9 writes a cycle. A register stage in the long
+chains (design review, row P1) would also cut most of those repeaters.
 
 Each SRAM channel carries the nets of the SRAM east of it. For SRAMs 0 to 7
 the north mouth carries 64 data, 8 mask (one net per byte drives its eight
