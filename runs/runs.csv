@@ -15,4 +15,4 @@ top_route_1,wdb_top,detailed route,,,,,481954,,long nets held to M4-M7; router s
 top_final_1,wdb_top,final,-167.4,-12448,5.3,310,0,90335,all layers open to the router; extracted; functional mode; write bus into u_bank0 -167 ps with 33 repeaters
 bank_ir_1,wdb_bank,final,37.0,0.0,9.6,79,0,6445,four 0.216 um M5 pairs over each SRAM with one on its middle; core M5 straps every 2.7 um from 1.35 um; M6 straps and pins unchanged; IR 0.28% on VDD and 0.27% on VSS at 82.1 mW (was 1.005% and 1.068%); sign-off setup +48.3 ps; rules check clean
 bank_signoff_1,wdb_bank,sign-off,48.3,0.0,9.0,,0,4311,whole sign-off after the grid change: SIGNOFF PASS with --record; 27 checks pass
-top_clean_1,wdb_top,final,-43.2,-1603,-7.4,,0,,clean build on a fresh clone with the bank after its grid change; sign-off slack: setup -43.2 ps (79 endpoints), hold -7.4 ps at FF (2 endpoints); rules check 20 clock-layer exceptions
+top_clean_1,wdb_top,final,-43.2,-1603,-7.4,,0,,clean build on a fresh clone with the bank after its grid change; sign-off slack: setup -43.2 ps (79 endpoints), hold -7.4 ps at FF (2 endpoints); rules check 21 clock-layer exceptions
