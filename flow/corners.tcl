@@ -5,14 +5,21 @@ set results $::env(FLOW_RESULTS)
 set role $::env(FLOW_ROLE)
 
 # Each corner reads its own cell libraries. The SRAM has a typical view only, which serves every
-# corner under the SDC's 10% derate.
+# corner under the SDC's 10% derate. A level whose macros have a view for each corner names them
+# in FLOW_MACRO_LIBS_SLOW, _FAST and _TYPICAL; without those, every corner reads FLOW_MACRO_LIBS.
+# The hardened bank's fast view has its own clock-to-output, so hold at the fast corner is repaired
+# against the delays that sign-off reads there.
 set corners $::env(FLOW_CORNERS)
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib $::env(FLOW_LIBS_[string toupper $corner]) {
     read_liberty -corner $corner $lib
   }
-  foreach lib $::env(FLOW_MACRO_LIBS) {
+  set macro_libs $::env(FLOW_MACRO_LIBS)
+  if {[info exists ::env(FLOW_MACRO_LIBS_[string toupper $corner])]} {
+    set macro_libs $::env(FLOW_MACRO_LIBS_[string toupper $corner])
+  }
+  foreach lib $macro_libs {
     read_liberty -corner $corner $lib
   }
 }

@@ -29,14 +29,14 @@ set max_skew [expr {[info exists ::env(CTS_MAX_SKEW)] ? $::env(CTS_MAX_SKEW) : 2
 set max_slew [expr {[info exists ::env(CTS_MAX_SLEW)] ? $::env(CTS_MAX_SLEW) : 45}]
 clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew
 
-# Leaf nets: nets of the tree that reach a register's clock pin, found from the root through
-# buffers alone, so that every net keeps the root's polarity. Clock gates end the search.
+# Leaf nets: nets of the tree that reach a register's clock pin with the root's polarity, found
+# from the root through buffers and pairs of inverters. Clock gates end the search.
 proc leaf_nets {root} {
   set leaves {}
-  set pending [list $root]
+  set pending [list $root 0]
   set seen {}
   while {[llength $pending]} {
-    set pending [lassign $pending net]
+    set pending [lassign $pending net inverted]
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
     set reaches_register 0
@@ -49,14 +49,21 @@ proc leaf_nets {root} {
         continue
       }
       set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
-      if {$cell eq "" || ![get_property $cell is_buffer]} continue
+      if {$cell eq ""} continue
+      if {[get_property $cell is_buffer]} {
+        set polarity $inverted
+      } elseif {[get_property $cell is_inverter]} {
+        set polarity [expr {!$inverted}]
+      } else {
+        continue
+      }
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend pending [$out getNet]
+          lappend pending [$out getNet] $polarity
         }
       }
     }
-    if {$reaches_register} {
+    if {$reaches_register && !$inverted} {
       lappend leaves $net
     }
   }
@@ -189,6 +196,11 @@ foreach entry $macro_clocks {
 global_connect
 detailed_placement
 
+# clock delays of the level's own
+if {[info exists ::env(CTS_DELAY_SCRIPT)] && $::env(CTS_DELAY_SCRIPT) ne ""} {
+  source $::env(CTS_DELAY_SCRIPT)
+}
+
 # budgets behind the tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -198,7 +210,8 @@ set_propagated_clock [all_clocks]
 set hold_margin [expr {[info exists ::env(CTS_HOLD_MARGIN)] ? $::env(CTS_HOLD_MARGIN) : 10}]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 10
+set setup_margin [expr {[info exists ::env(CTS_SETUP_MARGIN)] ? $::env(CTS_SETUP_MARGIN) : 10}]
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

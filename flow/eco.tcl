@@ -13,15 +13,17 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
-# A round only where setup misses or hold falls under its margin. The margin covers flat timing
-# at the top, which reads hold inside a block a few ps worse than the block alone. The fill makes
+# A round only where setup or hold falls under its margin. The hold margin covers flat timing
+# at the top, which reads hold inside a block a few ps worse than the block alone. The setup margin
+# covers sign-off's delay calculation, which read the top's long wires up to 9% slower. The fill makes
 # room for the new cells and goes back after.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2}]
-if {$setup_before < 0 || $hold_before < $hold_margin} {
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
   remove_fillers
   global_route -start_incremental
-  if {$setup_before < 0} {
-    repair_timing -setup
+  if {$setup_before < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
   }
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

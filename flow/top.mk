@@ -2,6 +2,8 @@
 
 WDB_BANK_LEF ?= $(BUILD)/wdb_bank/wdb_bank.lef
 WDB_BANK_LIB ?= $(BUILD)/wdb_bank/wdb_bank_ss.lib
+WDB_BANK_LIB_FAST ?= $(BUILD)/wdb_bank/wdb_bank_ff.lib
+WDB_BANK_LIB_TYPICAL ?= $(BUILD)/wdb_bank/wdb_bank_tt.lib
 
 wdb_top_TOP := wdb_top
 wdb_top_ROLE := top
@@ -28,6 +30,11 @@ wdb_top_ENV := FLOW_SIGNAL_LAYERS=M2-M7 SDC_SCAN_FREE=1 FLOW_DONT_USE="$(FLOW_DO
   TOP_MEMORY_CHANNEL=8 TOP_MERGE_DEPTH_NORTH=21.6 TOP_MERGE_DEPTH_SOUTH=10.8 \
   FLOW_SCAN_CHAINS="clk 3 lclk 1" FLOW_SCAN_FIRST=32 FLOW_CLOCK_PORTS="clk lclk"
 
+# Timing stages read the bank's view of each corner; synthesis, floorplan and placement the slow one.
+wdb_top_CORNER_LIBS := FLOW_MACRO_LIBS_SLOW="$(SRAM_LIB) $(WDB_BANK_LIB)" \
+  FLOW_MACRO_LIBS_FAST="$(SRAM_LIB) $(WDB_BANK_LIB_FAST)" FLOW_MACRO_LIBS_TYPICAL="$(SRAM_LIB) $(WDB_BANK_LIB_TYPICAL)"
+wdb_top_ENV += $(wdb_top_CORNER_LIBS)
+
 $(eval $(call flow_level,wdb_top))
 
 # The top is synthesized against the bank's timing model.
@@ -44,10 +51,13 @@ wdb_top-cuts: $(BUILD)/wdb_top/cuts.txt
 
 # repair at global route
 # Nets whose pins span over 60 um keep to M4-M7 in this stage and get a repeater every 120 um at most.
-wdb_top_REPAIR_ENV := TOP_LONG_NET=60 TOP_REPEATER_SPAN=120
+# The buses broadcast to the banks, and the nets with one load over 60 um away, get a BUFx12f every
+# 100 um at most.
+wdb_top_REPAIR_ENV := TOP_LONG_NET=60 TOP_REPEATER_SPAN=120 TOP_TRUNK_SPAN=100 TOP_LINK_MIN=60 TOP_LINK_SPAN=100 \
+  TOP_TRUNK_BUFFER=BUFx12f_ASAP7_75t_L
 
 $(BUILD)/wdb_top/stamps/repair: $(BUILD)/wdb_top/5_place.odb FORCE
-	@STAMP_SETTINGS='$(wdb_top_REPAIR_ENV)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/place flow/top/groute_repair.tcl $(FLOW_NET_LAYER_HOOK)
+	@STAMP_SETTINGS='$(wdb_top_REPAIR_ENV)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/place flow/top/groute_repair.tcl flow/top/bus_trunks.tcl $(FLOW_NET_LAYER_HOOK)
 
 $(BUILD)/wdb_top/6_repair.odb: $(BUILD)/wdb_top/stamps/repair
 	$(wdb_top_RUN) $(wdb_top_REPAIR_ENV) FLOW_INPUT=$(BUILD)/wdb_top/5_place.odb FLOW_OUTPUT=$@ \
@@ -66,13 +76,19 @@ flow-all: wdb_top-all
 
 # Back end. The tree starts from the repair at global route, the top routes with its own script, and
 # the GDS takes the bank's own layout along with the kit's cells.
-wdb_top_CTS_ENV := CTS_MAX_SKEW=25 CTS_MAX_SLEW=45 CTS_MACRO_LEAD=70 CTS_HOLD_MARGIN=10
-wdb_top_ROUTE_ENV := ROUTE_HOLD_MARGIN=5
-wdb_top_ECO_ENV := ECO_HOLD_MARGIN=2
+# The forward stage, the hold table and the RwD capture registers are clocked 40 ps late.
+wdb_top_CTS_ENV := CTS_MAX_SKEW=25 CTS_MAX_SLEW=45 CTS_MACRO_LEAD=70 CTS_HOLD_MARGIN=10 CTS_SETUP_MARGIN=25 \
+  CTS_DELAY_SCRIPT=flow/top/clock_delays.tcl CTS_CLOCK_DELAY=40 CTS_DELAY_BUFFER=BUFx4_ASAP7_75t_L \
+  CTS_DELAY_PINS="u_forward_out.u_gate.u_icg/CLK u_rwd_fifo.u_capture_gate.u_icg/CLK u_hold_table.state*/CLK"
+# Setup is repaired 25 ps past zero after the tree, since sign-off's delay calculation reads the
+# long band wires up to 9% slower than the flow's.
+wdb_top_ROUTE_ENV := ROUTE_HOLD_MARGIN=5 ROUTE_SETUP_MARGIN=25
+wdb_top_ECO_ENV := ECO_HOLD_MARGIN=2 ECO_SETUP_MARGIN=25
 WDB_BANK_GDS ?= $(BUILD)/wdb_bank/final.gds
 
-$(BUILD)/wdb_top/stamps/cts: $(BUILD)/wdb_top/6_repair.odb FORCE
-	@STAMP_SETTINGS='$(wdb_top_CTS_ENV)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/repair flow/corners.tcl flow/cts.tcl
+$(BUILD)/wdb_top/stamps/cts: $(BUILD)/wdb_top/6_repair.odb $(WDB_BANK_LIB_FAST) $(WDB_BANK_LIB_TYPICAL) FORCE
+	@STAMP_SETTINGS='$(wdb_top_CTS_ENV)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/repair \
+	  flow/corners.tcl flow/cts.tcl flow/top/clock_delays.tcl $(WDB_BANK_LIB_FAST) $(WDB_BANK_LIB_TYPICAL)
 
 $(BUILD)/wdb_top/7_cts.odb: $(BUILD)/wdb_top/stamps/cts
 	$(wdb_top_RUN) $(wdb_top_CTS_ENV) FLOW_CORNERS='slow fast' FLOW_INPUT=$(BUILD)/wdb_top/6_repair.odb FLOW_OUTPUT=$@ \
@@ -118,7 +134,7 @@ $(BUILD)/wdb_top/routed.png: $(BUILD)/wdb_top/final.def flow/routed_picture.tcl
 	  openroad -exit -no_splash -threads $(THREADS) flow/routed_picture.tcl > $(BUILD)/wdb_top/routed_picture.log 2>&1
 
 # functional-mode timing of the routed top, with scan_en held at 0
-$(BUILD)/wdb_top/final_func.txt: $(BUILD)/wdb_top/final.odb flow/top/func_timing.tcl $(wdb_top_SDC)
+$(BUILD)/wdb_top/final_func.txt: $(BUILD)/wdb_top/final.odb flow/top/func_timing.tcl $(wdb_top_SDC) $(WDB_BANK_LIB_FAST)
 	$(wdb_top_RUN) FLOW_CORNERS='slow fast' FLOW_INPUT=$< FLOW_SPEF=$(BUILD)/wdb_top/final.spef TIMING_REPORT=$@ \
 	  $(PNR) -log $(BUILD)/wdb_top/final_func.log flow/top/func_timing.tcl > /dev/null
 
@@ -127,7 +143,7 @@ $(BUILD)/wdb_top/wdb_top.lef: $(BUILD)/wdb_top/final.odb flow/views.tcl
 	$(wdb_top_RUN) FLOW_CORNERS=slow FLOW_INPUT=$< FLOW_VIEW=lef FLOW_OUTPUT=$@ \
 	  $(PNR) -log $(BUILD)/wdb_top/view_lef.log flow/views.tcl > /dev/null
 
-$(BUILD)/wdb_top/wdb_top_%.lib: $(BUILD)/wdb_top/final.odb flow/views.tcl $(wdb_top_SDC)
+$(BUILD)/wdb_top/wdb_top_%.lib: $(BUILD)/wdb_top/final.odb flow/views.tcl $(wdb_top_SDC) $(WDB_BANK_LIB_FAST) $(WDB_BANK_LIB_TYPICAL)
 	$(wdb_top_RUN) FLOW_CORNERS=$(view_corner_$*) FLOW_INPUT=$< FLOW_SPEF=$(BUILD)/wdb_top/final.spef \
 	  FLOW_VIEW=lib FLOW_LIBRARY=wdb_top_$* FLOW_OUTPUT=$@ \
 	  $(PNR) -log $(BUILD)/wdb_top/view_$*.log flow/views.tcl > /dev/null

@@ -104,6 +104,9 @@ foreach region [$block getRegions] {
 }
 detailed_placement
 
+# broadcast buses
+source flow/top/bus_trunks.tcl
+
 # long nets
 # A net whose pins span more than TOP_LONG_NET um runs along a band or crosses the bank row. It
 # keeps to M4 and M6 along the band, M5 to turn and M7 to cross a bank, never to the thin M2 and M3.

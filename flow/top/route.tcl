@@ -32,8 +32,9 @@ report_worst_slack -max > $results/8_groute_before_wns.txt
 # came out a nanosecond short in a trial. The slew and load repair of the tree stage stands.
 set small_buffers [get_lib_cells {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_*}]
 set_dont_use $small_buffers
+set setup_margin [expr {[info exists ::env(ROUTE_SETUP_MARGIN)] ? $::env(ROUTE_SETUP_MARGIN) : 5}]
 foreach round {1 2} {
-  repair_timing -setup -setup_margin 5
+  repair_timing -setup -setup_margin $setup_margin
   detailed_placement
   global_route -start_incremental
   global_route -end_incremental -allow_congestion -congestion_report_file $results/8_congestion_repaired.rpt
