@@ -40,8 +40,8 @@ passes through it takes a 10% derate and is an estimate.
 Clocks and resets
 =================
 
-clk (952 ps) enters at the middle of the north edge and lclk (1000 ps) at the
-middle of the south edge. They are asynchronous to each other. In scan shift
+clk (952 ps) enters at the middle of the north edge on an M7 pin, and lclk
+(1000 ps) at the middle of the south edge. They are asynchronous to each other. In scan shift
 both run at 10 ns with scan_en at 1. rst_n and lrst_n are asynchronous, active
 low, and synchronized inside the block. Each must be held low for at least the
 minimum length that Aktobe-WDB plan gives in its section on reset lengths.

@@ -29,14 +29,25 @@ set max_skew [expr {[info exists ::env(CTS_MAX_SKEW)] ? $::env(CTS_MAX_SKEW) : 2
 set max_slew [expr {[info exists ::env(CTS_MAX_SLEW)] ? $::env(CTS_MAX_SLEW) : 45}]
 clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew
 
+proc lib_cell_of {inst} {
+  lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0
+}
+
+proc is_inverter {inst} {
+  set cell [lib_cell_of $inst]
+  expr {$cell ne "" && [get_property $cell is_inverter]}
+}
+
 # Leaf nets: nets of the tree that reach a register's clock pin with the root's polarity, found
-# from the root through buffers and pairs of inverters. Clock gates end the search.
+# from the root through buffers and inverters. The tree builder may start a tree with a pair of
+# inverters. Clock gates end the search.
 proc leaf_nets {root} {
   set leaves {}
-  set pending [list $root 0]
+  set pending [list [list $root 0]]
   set seen {}
   while {[llength $pending]} {
-    set pending [lassign $pending net inverted]
+    set pending [lassign $pending entry]
+    lassign $entry net inverted
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
     set reaches_register 0
@@ -48,18 +59,12 @@ proc leaf_nets {root} {
         set reaches_register 1
         continue
       }
-      set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
-      if {$cell eq ""} continue
-      if {[get_property $cell is_buffer]} {
-        set polarity $inverted
-      } elseif {[get_property $cell is_inverter]} {
-        set polarity [expr {!$inverted}]
-      } else {
-        continue
-      }
+      set cell [lib_cell_of $inst]
+      if {$cell eq "" || (![get_property $cell is_buffer] && ![get_property $cell is_inverter])} continue
+      set next [expr {[get_property $cell is_inverter] ? !$inverted : $inverted}]
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend pending [$out getNet] $polarity
+          lappend pending [list [$out getNet] $next]
         }
       }
     }
@@ -83,9 +88,10 @@ proc pin_of {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# the nets from a leaf net's driver up to the root, leaf first
+# the nets from a leaf net's driver up to the root with the leaf's polarity, leaf first
 proc nets_above {net} {
   set chain {}
+  set inverted 0
   while {$net ne "NULL"} {
     set driver [net_driver $net]
     if {$driver eq ""} break
@@ -96,7 +102,12 @@ proc nets_above {net} {
       }
     }
     if {$input eq "" || $input eq "NULL"} break
-    lappend chain $input
+    if {[is_inverter [$driver getInst]]} {
+      set inverted [expr {!$inverted}]
+    }
+    if {!$inverted} {
+      lappend chain $input
+    }
     set net $input
   }
   return $chain
@@ -213,6 +224,35 @@ repair_design
 set setup_margin [expr {[info exists ::env(CTS_SETUP_MARGIN)] ? $::env(CTS_SETUP_MARGIN) : 10}]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# clock port buffers
+# A clock port whose pin lies below the clock layers gets a buffer right at the pin. The port's
+# own wire is then only the way into that buffer, and the wire on to the root of the tree keeps to
+# the clock layers. The buffer adds the same delay to every register of its clock, so it goes in
+# after the repairs, which it would not change.
+set clock_level [[[ord::get_db_tech] findLayer [lindex [split [dict get $rules_clock_layers $role] -] 0]] getRoutingLevel]
+set port_buffer [expr {[info exists ::env(CTS_PORT_BUFFER)] ? $::env(CTS_PORT_BUFFER) : "BUFx12f_ASAP7_75t_L"}]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach port [expr {[info exists ::env(FLOW_CLOCK_PORTS)] ? $::env(FLOW_CLOCK_PORTS) : "clk"}] {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+  set level 0
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set level [expr {max($level, [[$box getTechLayer] getRoutingLevel])}]
+    }
+  }
+  if {$level >= $clock_level} continue
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax] - [[[ord::get_db] findMaster $port_buffer] getWidth]) / 2}]
+  set y [expr {[$pin yMin] < [$core yMin] ? [$core yMin] : [$core yMax] - $row_height}]
+  set buffer [insert_buffer -buffer_cell [get_lib_cells */$port_buffer] -net [get_nets [[$bterm getNet] getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name cts_port_$port -net_name cts_port_${port}_net]
+  set_dont_touch $buffer
+  puts "cts: $port buffered at its pin by [get_full_name $buffer]"
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

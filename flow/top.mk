@@ -51,9 +51,9 @@ wdb_top-cuts: $(BUILD)/wdb_top/cuts.txt
 
 # repair at global route
 # Nets whose pins span over 60 um keep to M4-M7 in this stage and get a repeater every 120 um at most.
-# The buses broadcast to the banks, and the nets with one load over 60 um away, get a BUFx12f every
-# 100 um at most.
-wdb_top_REPAIR_ENV := TOP_LONG_NET=60 TOP_REPEATER_SPAN=120 TOP_TRUNK_SPAN=100 TOP_LINK_MIN=60 TOP_LINK_SPAN=100 \
+# The buses broadcast to the banks get a BUFx12f every 100 um, and the nets with one load over
+# 60 um away one every 130 um at most, which is one on each 125 um link of the merge chains.
+wdb_top_REPAIR_ENV := TOP_LONG_NET=60 TOP_REPEATER_SPAN=120 TOP_TRUNK_SPAN=100 TOP_LINK_MIN=60 TOP_LINK_SPAN=130 \
   TOP_TRUNK_BUFFER=BUFx12f_ASAP7_75t_L
 
 $(BUILD)/wdb_top/stamps/repair: $(BUILD)/wdb_top/5_place.odb FORCE
@@ -76,14 +76,16 @@ flow-all: wdb_top-all
 
 # Back end. The tree starts from the repair at global route, the top routes with its own script, and
 # the GDS takes the bank's own layout along with the kit's cells.
-# The forward stage, the hold table and the RwD capture registers are clocked 40 ps late.
+# The forward stage, the RwD capture registers and the hold table are clocked about 40 ps late, the
+# end banks up to 40 ps early.
 wdb_top_CTS_ENV := CTS_MAX_SKEW=25 CTS_MAX_SLEW=45 CTS_MACRO_LEAD=70 CTS_HOLD_MARGIN=10 CTS_SETUP_MARGIN=25 \
-  CTS_DELAY_SCRIPT=flow/top/clock_delays.tcl CTS_CLOCK_DELAY=40 CTS_DELAY_BUFFER=BUFx4_ASAP7_75t_L \
-  CTS_DELAY_PINS="u_forward_out.u_gate.u_icg/CLK u_rwd_fifo.u_capture_gate.u_icg/CLK u_hold_table.state*/CLK"
+  CTS_DELAY_SCRIPT=flow/top/clock_delays.tcl CTS_DELAY_BUFFER=BUFx4_ASAP7_75t_L \
+  CTS_DELAY_PINS="u_forward_out.u_gate.u_icg/CLK=40 u_rwd_fifo.u_capture_gate.u_icg/CLK=40 u_hold_table.state*/CLK=40" \
+  CTS_CLOCK_LEAD=40 CTS_LEAD_PINS="u_bank0/clk u_bank7/clk"
 # Setup is repaired 25 ps past zero after the tree, since sign-off's delay calculation reads the
 # long band wires up to 9% slower than the flow's.
-wdb_top_ROUTE_ENV := ROUTE_HOLD_MARGIN=5 ROUTE_SETUP_MARGIN=25
-wdb_top_ECO_ENV := ECO_HOLD_MARGIN=2 ECO_SETUP_MARGIN=25
+wdb_top_ROUTE_ENV := ROUTE_HOLD_MARGIN=10 ROUTE_SETUP_MARGIN=25
+wdb_top_ECO_ENV := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=25
 WDB_BANK_GDS ?= $(BUILD)/wdb_bank/final.gds
 
 $(BUILD)/wdb_top/stamps/cts: $(BUILD)/wdb_top/6_repair.odb $(WDB_BANK_LIB_FAST) $(WDB_BANK_LIB_TYPICAL) FORCE

@@ -29,6 +29,13 @@ set m7_spacing [expr {4 * $m7_step - $m7_width}]
 # Rails on M1 and M2 feed the band cells through M5 and M6 straps. The M6 pairs stand 10.8 um apart,
 # which leaves 96% of the M6 tracks to the east-west buses. M7 straps run across the whole strip, banks included, and the M8 and M9
 # mesh on top carries the current from the bumps, whose straps are the pins of the strip.
+# M8 carries no signals, so its straps are as dense as the spacing rule allows: 0.96 um (the widest
+# that keeps the 0.5 um spacing) on a 3 um pitch. The pitch divides the 6 um between the feed points
+# of a bump, and the offset puts the centres of VDD at 0.25 and VSS at 1.75 um (mod 3), which is
+# 0.75 um from the feed rows of the south band (19, 25 and 31 um) and of the north band. The current
+# then leaves M9 within a strap's width of where it enters. A 0.96 um strap also takes twelve V7 cuts
+# with 35 nm to spare at each end, which gives the ends of the M7 straps their end enclosure.
+# The M9 straps keep their centres, so the feed points below do not move, and are as wide as allowed.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
@@ -36,8 +43,8 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch [expr {8 * $m7_step}] \
   -offset $m7_offset
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 0.96 -spacing 0.54 -pitch 3.0 -offset 0.67
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -53,10 +60,15 @@ add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # register files
 # Their supply pins are M4 bars across the macro. M5 straps over each one join them to M6 straps of
-# their own, 5.4 um apart, because the band's sparse M6 straps alone dropped 3.7% at the memories.
+# their own, because the band's sparse M6 straps alone dropped 3.7% at the memories. Offsets here
+# are strap centres from the macro's corner.
+# Sign-off draws a memory's whole current from the middle of each M4 bar, 4.18 um in. So a VSS and
+# a VDD strap stand on either side of that line, 0.19 um from it, and the straps are wide (0.504 um)
+# to take eight cuts on each bar. The M6 straps lie under the M8 straps of their own net (VDD at
+# 0.25, VSS at 1.75 um mod 3), so that each V6 array sits below a V7 array and no M7 run is left.
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo 2
-add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.888 -pitch 2.016 -offset 0.5
-add_pdn_stripe -grid memory -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid memory -layer M5 -width 0.504 -spacing 0.072 -pitch 2.016 -offset 1.876
+add_pdn_stripe -grid memory -layer M6 -width 0.544 -spacing 0.956 -pitch 6.0 -offset 1.09 -starts_with POWER
 add_pdn_connect -grid memory -layers {M4 M5}
 add_pdn_connect -grid memory -layers {M5 M6}
 add_pdn_connect -grid memory -layers {M6 M7} -cut_pitch {0.34 0.08}

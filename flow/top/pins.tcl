@@ -1,5 +1,6 @@
 # wdb_top pins: host side on the north edge, link side on the south edge, both gathered at the middle
-# Sourced by the floorplan with the die and the memory row in place ($die_width, $memories, $memory_channel).
+# Sourced by the floorplan with the die and the memory row in place ($die_width, $die_height, $memories,
+# $memory_channel).
 
 proc port_names {patterns} {
   lsort -dictionary [lmap port [get_ports $patterns] { get_full_name $port }]
@@ -15,12 +16,38 @@ proc span {from to} {
 # Each channel spreads over 220 um, about 0.35 um a pin. Packed tighter, the wires that drop from
 # the pins to their registers overflowed the gcells below the pins.
 set middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [port_names {clk rst_n scan_en scan_in[*] scan_out[*]}] \
+set_io_pin_constraint -pin_names [port_names {rst_n scan_en scan_in[*] scan_out[*]}] \
   -region top:[span [expr {$middle - 15}] [expr {$middle + 15}]]
 set_io_pin_constraint -pin_names [port_names {host_wr_* host_wack_*}] \
   -region top:[span [expr {$middle - 235}] [expr {$middle - 15}]]
 set_io_pin_constraint -pin_names [port_names {host_rd_* host_fwd_*}] \
   -region top:[span [expr {$middle + 15}] [expr {$middle + 235}]]
+
+# clk pin
+# clk enters on the vertical clock layer, so that its wire from the edge to the root of the tree
+# keeps to the clock layers all the way. An M3 pin needed M3 to M5 wire at the edge. The pin takes
+# the middle one of the three free tracks between two reserved ones, the only track where the
+# tree's double-spaced wire fits, nearest the middle of the edge. place_pins leaves it where it is.
+set tech [ord::get_db_tech]
+set clock_layer ""
+foreach name [split [dict get $rules_clock_layers $role] -] {
+  if {[[$tech findLayer $name] getDirection] eq "VERTICAL"} {
+    set clock_layer $name
+  }
+}
+set reserved [dict get $rules_reserved_tracks $role]
+if {[dict get $reserved layer] ne $clock_layer} {
+  error "pins: the clock layer $clock_layer is not the reserved layer [dict get $reserved layer]"
+}
+set reserved_step [expr {[dict get $reserved every] * [dict get $reserved pitch]}]
+set reserved_offset [dict get $reserved offset]
+set clock_x [expr {$reserved_offset + (round(($middle - $reserved_offset) / $reserved_step - 0.5) + 0.5) * $reserved_step}]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [[$block findTrackGrid [$tech findLayer $clock_layer]] getGridPatternX 0] origin lines pitch
+set clock_x [expr {(round(($clock_x * $dbu - $origin) / $pitch) * $pitch + $origin) / double($dbu)}]
+place_pin -pin_name clk -layer $clock_layer -location [list $clock_x $die_height] -force_to_die_boundary
+puts [format "pins: clk on %s at x %.3f" $clock_layer $clock_x]
 
 # south edge
 # The RwD channel lies right below the FIFO memories that feed it. lclk, lrst_n and link_clean
