@@ -53,8 +53,11 @@ paths with 75 ps and more to spare, and the paths into the end banks had
 130 ps. ``flow/top/clock_delays.tcl`` therefore clocks the forward stage's
 and the capture's clock gates and the hold table's registers about 40 ps late
 (two BUFx4 on a leaf, 40 to 60 ps), and gives ``u_bank0`` and ``u_bank7``
-clock drivers fed from the net above their leaf (8 and 18 ps early; the nets
-higher up lie too far away to give more). Port skew stays inside its limit.
+clock drivers fed from the net above their leaf. That gave little: the nets
+higher up lie far from the end banks, and on v3 ``u_bank0`` came 5.2 ps early
+while ``u_bank7`` came 3.2 ps late, since the best of the candidates was its
+own leaf behind the new driver. On v3 the two gates came 51.8 and 51.1 ps
+late. Port skew stays inside its limit.
 
 Sign-off's timer read the long band wires up to 9% slower than the flow's
 (``link__25324__1``: 60.0 ps against 55.5 ps), about 20 ps on a whole chain.
@@ -78,7 +81,7 @@ try4   late capture clocks (40 ps)                 -7.2        -27.6, 132       
 try5   setup margin 25 ps                          -0.9        -23.1, 69                 -3.5 (FF)
 try6   hold margin 10 ps, end banks early          +10.0       -9.8, 9                   +8.4
 v1     clock pins and power grid below             -2.2        not run
-v3     one repeater on each merge link (130 um)    +25.2       RESULT_V3
+v3     one repeater on each merge link (130 um)    +25.2       -17.4, 20                 pass
 =====  ==========================================  ==========  ========================  ==========
 
 The worst endpoint of try6 was an input port path, ``host_rd_valid`` into
@@ -87,7 +90,20 @@ The worst endpoint of try6 was an input port path, ``host_rd_valid`` into
 the flow: the paths into the drain arbiter then failed instead. In v1 the
 links of the merge chains carried two repeaters each (100 um spacing) and the
 forward chain set the worst slack. With one repeater on each 125 um link the
-same layout closed at +25.2 ps.
+flow closed at +25.2 ps, but sign-off read that layout 42 ps slower: the
+gates at the far end of each link see the slow edge of 125 um of wire, and
+sign-off timed each of them 5 to 15 ps slower than the flow
+(``remap50841``: 78.3 ps against 63.3 ps). A trial with the repeater in the
+middle of each link instead ended at -51.3 ps at sign-off (326 endpoints)
+and was dropped. v3 is the layout that went to the whole sign-off run.
+
+The miss that is left, 17.4 ps on 20 endpoints, lies on the same chains from
+the valid outputs of ``u_bank0`` and ``u_bank7``. The bank's own
+clock-to-output for ``fwd_valid`` and ``drn_valid`` is 371 ps of the 952 ps,
+and the chain crosses four merge stages and 440 um. Three ways remain: a
+faster valid output in the bank, which needs the bank to be built and signed
+off again, a register stage in each half of the chains (design review row
+P1), or a flow whose timer agrees with sign-off's on slow edges.
 
 Clock pins and clock layers
 ---------------------------
@@ -101,8 +117,8 @@ stays on M3 because an M7 pin spoiled its timing in a trial, gets a BUFx12f
 right at the pin after the tree's repairs. The other sixteen lay on three
 inner clock nets that the router stepped down to M5 with an M4 jog where no
 middle track was free; re-routing with the same rule met the same wall. The
-jog hook now routes such nets at plain spacing, in up to three rounds. On v1
-it cleared five nets in one round and the check found no exception.
+jog hook now routes such nets at plain spacing, in up to three rounds. On v3
+it cleared 18 jogged nets in one round and the check found no exception.
 
 Power grid
 ----------
