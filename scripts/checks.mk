@@ -185,7 +185,8 @@ reset-x-test:
 
 # flat timing
 # The top with each bank's netlist and parasitics at its instance, in one session a mode and a
-# corner, from the netlists and parasitics of each level's sign-off run.
+# corner, from the netlists and parasitics of each level's sign-off run. The corners are spelt
+# out by make, since the Liberty files of each are found by make's wildcard.
 FLAT_DIR := $(BUILD)/checks/flat
 FLAT_BANK_RUN ?= $(BUILD)/signoff/wdb_bank
 FLAT_TOP_RUN ?= $(BUILD)/signoff/wdb_top
@@ -201,17 +202,15 @@ flat_timing = FLAT_LIBS='$(call kit_corner_libs,$(2))' FLAT_MODE=$(1) FLAT_CORNE
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@failed=0; \
-	for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
-	  rm -f $(FLAT_DIR)/$${mode}_$$corner.txt; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
+	  rm -f $(FLAT_DIR)/$(mode)_$(corner).txt; \
 	  FLAT_NETLISTS='$(FLAT_BANK_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/final.v' FLAT_TOP=wdb_top \
-	  FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$$corner.spef FLAT_BLOCK=wdb_bank \
-	  FLAT_BLOCK_SPEF=$(FLAT_BANK_RUN)/parasitics/$$corner.spef FLAT_SDC=constraints/wdb_top.$$mode.sdc \
-	  $(call flat_timing,$$mode,$$corner,$${mode}_$$corner) || failed=1; \
-	  cat $(FLAT_DIR)/$${mode}_$$corner.txt 2>/dev/null || { echo "FAIL $$mode $$corner: no result"; failed=1; }; \
-	done; done; \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(corner).spef FLAT_BLOCK=wdb_bank \
+	  FLAT_BLOCK_SPEF=$(FLAT_BANK_RUN)/parasitics/$(corner).spef FLAT_SDC=constraints/wdb_top.$(mode).sdc \
+	  $(call flat_timing,$(mode),$(corner),$(mode)_$(corner)) || failed=1; \
+	  cat $(FLAT_DIR)/$(mode)_$(corner).txt 2>/dev/null || { echo "FAIL $(mode) $(corner): no result"; failed=1; };)) \
 	exit $$failed
 
-# The same run must fail on the placed bank under a clock that it cannot meet.
 flat-timing-test: $(SCAN_DIR)/wdb_bank.v
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/tight.txt
