@@ -174,9 +174,12 @@ plan, section Review cases.
        one cycle. After routing they miss 952 ps by up to 167 ps, with the
        gates and repeaters taking 400 to 700 ps of each path.
      - high
-     - Not fixed yet. Layer ranges for the long nets, repair on global routes
-       and deeper merge-stage fences were tried. The next step is a register
-       stage in each half of the chains and of the write bus, which adds a
-       cycle to every bank's latency and needs this review again before it is
-       built.
-     - runs wdb_top_route (top_groute_1 to top_final_1)
+     - Partly fixed in the layout, with no change to the pipeline. The
+       broadcast buses get straight repeater trunks and the chain links one
+       repeater each, the return paths' capture registers are clocked about
+       50 ps late and the timing stages read the bank's view of each corner.
+       The write bus now has 130 ps to spare. The returns from the end banks
+       still miss sign-off by 17.4 ps (20 endpoints). A register stage in each
+       half of the chains would close them but adds a cycle to every bank's
+       latency and needs this review again before it is built.
+     - runs wdb_top_route (top_groute_1 to top_final_1), wdb_top_closure

@@ -16,3 +16,9 @@ top_final_1,wdb_top,final,-167.4,-12448,5.3,310,0,90335,all layers open to the r
 bank_ir_1,wdb_bank,final,37.0,0.0,9.6,79,0,6445,four 0.216 um M5 pairs over each SRAM with one on its middle; core M5 straps every 2.7 um from 1.35 um; M6 straps and pins unchanged; IR 0.28% on VDD and 0.27% on VSS at 82.1 mW (was 1.005% and 1.068%); sign-off setup +48.3 ps; rules check clean
 bank_signoff_1,wdb_bank,sign-off,48.3,0.0,9.0,,0,4311,whole sign-off after the grid change: SIGNOFF PASS with --record; 27 checks pass
 top_clean_1,wdb_top,final,-43.2,-1603,-7.4,,0,,clean build on a fresh clone with the bank after its grid change; sign-off slack: setup -43.2 ps (79 endpoints), hold -7.4 ps at FF (2 endpoints); rules check 21 clock-layer exceptions
+top_trunks_1,wdb_top,final,-18.5,-337,7.7,,0,,broadcast trunks (BUFx12f every 100 um) and long links; bank views per corner; repair after global route -9.7 ps (was -278); sign-off setup -38.8 ps (202 endpoints) and hold passes
+top_skew_1,wdb_top,final,-7.2,-71,9.2,,0,,forward stage hold table and RwD capture clocked about 40 ps late; sign-off setup -27.6 ps (132 endpoints)
+top_margin_1,wdb_top,final,-0.9,-1,8.3,,0,,setup repaired 25 ps past zero after the tree; sign-off setup -23.1 ps (69 endpoints) and hold -3.5 ps at FF on link_rwd_ready
+top_margin_2,wdb_top,final,10.0,0,10.5,,0,,hold margin 10 ps and end banks fed from above their leaf; sign-off setup -9.8 ps (9 endpoints) and hold +8.4 ps
+top_v1,wdb_top,final,-2.2,,9.5,,0,,clk on an M7 pin and lclk port buffer; new power grid; two repeaters on each merge link; rules check 0 exceptions
+top_v3,wdb_top,final,25.2,0,12.3,,0,90603,one repeater on each 125 um merge link; sign-off setup -17.4 ps (20 endpoints) hold +11.7 ps at FF port skew 36.7 ps; taken to the whole sign-off run
