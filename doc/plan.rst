@@ -597,8 +597,9 @@ at 24, the count nearest 260,000 at that point.
 
 After routing the total is higher than planned: 28,896 placed cells a bank
 (3,968 of them hold buffers, most on scan paths between gated branches) and
-82,333 at the top, about 313,500 in all. The top's excess is the repeaters on
-the buses that cross the strip. Fewer entries cannot bring the total back,
+78,675 at the top, about 309,800 in all. The top's excess is the repeaters on
+the buses that cross the strip, about 18,000 of them on the broadcast trunks
+and the links of the merge chains. Fewer entries cannot bring the total back,
 since 22 entries would save only about 15,000 cells and fewer than 22 would
 miss the sustained rate of 0.9 writes a cycle. A register stage in the long
 chains (design review, row P1) would also cut most of those repeaters.

@@ -24,9 +24,10 @@ ran west through the south band and came back up through the channels, about
 the stage that repairs at global route. Each net from a cell of the top to
 four or more bank pins (695 nets) gets a straight trunk from its driver to
 the west and to the east, one BUFx12f every 100 um on a lane of its own in
-the band beyond the merge fences. Each net with one load more than 60 um away
-(10,387 nets, mostly the links of the forward and drain chains) gets
-repeaters on the line from driver to load. The nets are then kept from
+the band beyond the merge fences (6,771 repeaters on v3). Each net with one
+load more than 60 um away (10,144 nets on v3, mostly the links of the forward
+and drain chains) gets repeaters on the line from driver to load (11,219 on
+v3). The nets are then kept from
 further buffering, so repair only sizes these cells.
 
 =====================================  ==========  ============
@@ -142,13 +143,39 @@ drop VDD                        3.91%, at ``g_macro[7]``      1.94%, at a cell n
 drop VSS                        3.27%, at ``g_macro[3]``      1.88%
 ==============================  ============================  ============================
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/wdb_top.toml --record`` ran on v3 with every check.
+Setup, hold, IR and DRC as read there::
+
+  FAIL  slack   setup/func/SS: -0.017425 ns, u_bank0/fwd_valid to u_forward_out.host_fwd_data[481]$_DFF_P_/D;
+                20 of 19256 endpoints miss, by 0.09016 ns in all
+  FAIL  drc     rule/M4.W.3: 977 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+  OPEN  levels  wdb_bank: no run of its own has judged this GDS
+  figures: power_mw=132.39 setup_slack_ns=-0.017425 hold_slack_ns=0.011708 ir_drop_pct=1.867 placed_cells=78675
+
+The run read the pending list as it stood at its start, so it also failed on
+rows that its own results had emptied (hold, port skew, IR, three DRC rules);
+those rows are gone. Port skew was 36.7 ps against 47.6 ps, the static drop
+1.67% on VDD and 1.87% on VSS, and every other check passed. All 977 M4.W.3
+markers lie on the M4 supply bars of the 82 SRAMs, which the command draws from
+the kit's LEF since the SRAM has no layout (``make drc-macro-markers``). The
+bank's GDS had been streamed again with a new date since its own run, hence
+the levels item.
+
+``runs/wdb_top_routed.png`` is ``build/wdb_top/routed.png`` of v3 cut to 128
+colours, and ``runs/wdb_top_small.png`` the same scaled to 900 pixels, both
+with ImageMagick's ``convert``.
+
 Open points
 -----------
 
 * The drop passes by 0.45 mV on VDD. The worst points are now cells in the
   channels between the memories and above their row, fed through 7 um of a
   band M5 strap.
-* The DRC run of the clean build found 927 M4.W.3 markers (vertical M4 of an
-  even multiple of the minimum width) inside the eight merged banks, in the
-  425 windows that it drew. The bank's own run drew 36 of its 108 windows and
-  found none.
+* The DRC items on the SRAM abstracts stay open as a tool matter. The bank's
+  own run drew 36 of its 108 windows and no SRAM bar, so another draw would
+  mark the same bars in the bank.
+* The lead given to the end banks' clocks came to 5.2 ps and -3.2 ps; it does
+  nothing useful as built and could be taken out.

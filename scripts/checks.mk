@@ -221,9 +221,27 @@ flat-timing-test: $(SCAN_DIR)/wdb_bank.v
 	@cat $(FLAT_DIR)/tight.txt
 	@echo "flat-timing-test: the negative slack was found"
 
+# DRC markers on the SRAM abstract
+# Sign-off draws the SRAMs, which have no layout, from their LEF pins, and its M4.W.3 rule marks
+# their 0.096 um M4 supply bars. While that item stands open, this check requires every marker
+# of the rule in the top's whole run to lie on a placed SRAM.
+MACRO_MARKERS = python3 scripts/macro_markers.py --rule M4.W.3 --macro fakeregfile_64x64 --size 8.36 28.0 \
+  --block wdb_bank
+
+.PHONY: drc-macro-markers drc-macro-markers-test
+drc-macro-markers:
+	$(MACRO_MARKERS) --markers $(BUILD)/signoff/wdb_top/drc/violations.txt --def $(BUILD)/wdb_top/final.def \
+	  --block-def $(BUILD)/wdb_bank/final.def
+
+drc-macro-markers-test:
+	@if $(MACRO_MARKERS) --markers tests/cases/macro_markers_bad.txt --def tests/cases/macro_markers_top.def \
+	  --block-def tests/cases/macro_markers_block.def --block sample_block; then \
+	  echo "drc-macro-markers-test: a marker off the SRAMs passed"; exit 1; fi
+	@echo "drc-macro-markers-test: the marker off the SRAMs was found"
+
 # The checks of the project's own that sign-off runs beside the command, each with its failing case.
 OWN_CHECKS := floorplan-test floorplan-check slvt-test slvt-share scan-shift scan-shift-test \
-  reset-x reset-x-test flat-timing-test flat-timing
+  reset-x reset-x-test flat-timing-test flat-timing drc-macro-markers-test drc-macro-markers
 
 .PHONY: own-checks
 own-checks:
