@@ -23,5 +23,10 @@ verdict               FAIL record  PASS
 
 The DRC deck ran on 36 of the die's 108 windows, as the command draws them,
 and the SRAM is a black box taken at its LEF pins. Paths and power through the
-SRAM rest on its typical-only view, so those figures are estimates. The top
-has not been signed off again on this bank's GDS.
+SRAM rest on its typical-only view, so those figures are estimates.
+
+The bank was streamed again (same layout, new GDS date) after the top's flow
+changes, and a second whole run with ``--record`` on that GDS gave SIGNOFF PASS
+with the same figures, 27 checks passing. The top's whole run and its levels
+item use that GDS. None of the windows drawn in the bank's runs held an SRAM
+supply bar, which the top's run marks under rule M4.W.3.

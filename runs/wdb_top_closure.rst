@@ -162,7 +162,8 @@ those rows are gone. Port skew was 36.7 ps against 47.6 ps, the static drop
 markers lie on the M4 supply bars of the 82 SRAMs, which the command draws from
 the kit's LEF since the SRAM has no layout (``make drc-macro-markers``). The
 bank's GDS had been streamed again with a new date since its own run, hence
-the levels item.
+the levels item. The bank's whole run on its current GDS then gave SIGNOFF
+PASS with the same figures, and ``--only levels`` at the top passed.
 
 ``runs/wdb_top_routed.png`` is ``build/wdb_top/routed.png`` of v3 cut to 128
 colours, and ``runs/wdb_top_small.png`` the same scaled to 900 pixels, both
