@@ -28,6 +28,9 @@ if {$::env(FLAT_BLOCK) ne ""} {
 }
 
 # constraints
+# The clocks are propagated through the built trees, so the SDC takes its port budgets from the
+# registers' mean arrival, as it does after the tree in the flow and at sign-off.
+set ::clock_tree_built 1
 foreach sdc $::env(FLAT_SDC) {
   read_sdc $sdc
 }
