@@ -8,9 +8,13 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # scan enable
 # scan_en is held low in functional mode. The layout flow sets SDC_SCAN_FREE to leave it live, so
-# that the shift paths get hold repair in the same runs.
+# that the shift paths get hold repair in the same runs. Its own setup paths are never timed where
+# scan_en is held, in either mode, so the flow leaves them out of setup repair, which they had
+# stalled on the lclk registers' enables.
 if {![info exists ::env(SDC_SCAN_FREE)] || !$::env(SDC_SCAN_FREE)} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # neighbours' drive and load
@@ -24,11 +28,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The register file and the bank abstract have one timing view each, so they take 10% instead of 5%.
+# The register file has a typical view only, so it takes 10% instead of 5%. The bank has a view
+# for each corner and takes the 5% of the cells.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */wdb_bank]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */wdb_bank]
 
 # port budgets from the mean register clock arrival
 source /opt/signoff/sdc.tcl

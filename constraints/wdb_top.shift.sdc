@@ -21,11 +21,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The register file and the bank abstract have one timing view each, so they take 10% instead of 5%.
+# The register file has a typical view only, so it takes 10% instead of 5%. The bank has a view
+# for each corner and takes the 5% of the cells.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */wdb_bank]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */wdb_bank]
 
 # port budgets from the mean register clock arrival
 source /opt/signoff/sdc.tcl
