@@ -178,8 +178,8 @@ plan, section Review cases.
        broadcast buses get straight repeater trunks and the chain links one
        repeater each, the return paths' capture registers are clocked about
        50 ps late and the timing stages read the bank's view of each corner.
-       The write bus now has 130 ps to spare. The returns from the end banks
-       still miss sign-off by 17.4 ps (20 endpoints). A register stage in each
-       half of the chains would close them but adds a cycle to every bank's
-       latency and needs this review again before it is built.
+       The write bus now has 130 ps to spare. The drain return from the end
+       bank still misses sign-off by 2.0 ps on one endpoint. A register stage
+       in each half of the chains would close it for good but adds a cycle to
+       every bank's latency and needs this review again before it is built.
      - runs wdb_top_route (top_groute_1 to top_final_1), wdb_top_closure

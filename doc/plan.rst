@@ -597,7 +597,7 @@ at 24, the count nearest 260,000 at that point.
 
 After routing the total is higher than planned: 28,896 placed cells a bank
 (3,968 of them hold buffers, most on scan paths between gated branches) and
-78,675 at the top, about 309,800 in all. The top's excess is the repeaters on
+82,709 at the top, about 313,900 in all. The top's excess is the repeaters on
 the buses that cross the strip, about 18,000 of them on the broadcast trunks
 and the links of the merge chains. Fewer entries cannot bring the total back,
 since 22 entries would save only about 15,000 cells and fewer than 22 would

@@ -21,4 +21,5 @@ top_skew_1,wdb_top,final,-7.2,-71,9.2,,0,,forward stage hold table and RwD captu
 top_margin_1,wdb_top,final,-0.9,-1,8.3,,0,,setup repaired 25 ps past zero after the tree; sign-off setup -23.1 ps (69 endpoints) and hold -3.5 ps at FF on link_rwd_ready
 top_margin_2,wdb_top,final,10.0,0,10.5,,0,,hold margin 10 ps and end banks fed from above their leaf; sign-off setup -9.8 ps (9 endpoints) and hold +8.4 ps
 top_v1,wdb_top,final,-2.2,,9.5,,0,,clk on an M7 pin and lclk port buffer; new power grid; two repeaters on each merge link; rules check 0 exceptions
-top_v3,wdb_top,final,25.2,0,12.3,,0,90603,one repeater on each 125 um merge link; sign-off setup -17.4 ps (20 endpoints) hold +11.7 ps at FF port skew 36.7 ps; taken to the whole sign-off run
+top_v3,wdb_top,final,25.2,0,12.3,,0,90603,one repeater on each 125 um merge link; sign-off setup -17.4 ps (20 endpoints) hold +11.7 ps at FF port skew 36.7 ps; whole sign-off run
+top_v4,wdb_top,final,26.7,0,10.3,,0,91463,bank view at the cells' 5% derate; scan_en setup paths false in the layout flow only; sign-off setup -2.0 ps (1 endpoint) hold +9.7 ps; whole sign-off run

@@ -24,10 +24,10 @@ ran west through the south band and came back up through the channels, about
 the stage that repairs at global route. Each net from a cell of the top to
 four or more bank pins (695 nets) gets a straight trunk from its driver to
 the west and to the east, one BUFx12f every 100 um on a lane of its own in
-the band beyond the merge fences (6,771 repeaters on v3). Each net with one
-load more than 60 um away (10,144 nets on v3, mostly the links of the forward
-and drain chains) gets repeaters on the line from driver to load (11,219 on
-v3). The nets are then kept from
+the band beyond the merge fences (6,823 repeaters on v4). Each net with one
+load more than 60 um away (10,240 nets on v4, mostly the links of the forward
+and drain chains) gets repeaters on the line from driver to load (11,607 on
+v4). The nets are then kept from
 further buffering, so repair only sizes these cells.
 
 =====================================  ==========  ============
@@ -55,10 +55,9 @@ paths with 75 ps and more to spare, and the paths into the end banks had
 and the capture's clock gates and the hold table's registers about 40 ps late
 (two BUFx4 on a leaf, 40 to 60 ps), and gives ``u_bank0`` and ``u_bank7``
 clock drivers fed from the net above their leaf. That gave little: the nets
-higher up lie far from the end banks, and on v3 ``u_bank0`` came 5.2 ps early
-while ``u_bank7`` came 3.2 ps late, since the best of the candidates was its
-own leaf behind the new driver. On v3 the two gates came 51.8 and 51.1 ps
-late. Port skew stays inside its limit.
+higher up lie far from the end banks: on v4 they came 8.8 and 13.5 ps early
+(on v3, 5.2 ps early and 3.2 ps late). On v4 the two gates came 50.8 and
+51.2 ps late. Port skew stays inside its limit.
 
 Sign-off's timer read the long band wires up to 9% slower than the flow's
 (``link__25324__1``: 60.0 ps against 55.5 ps), about 20 ps on a whole chain.
@@ -83,6 +82,7 @@ try5   setup margin 25 ps                          -0.9        -23.1, 69        
 try6   hold margin 10 ps, end banks early          +10.0       -9.8, 9                   +8.4
 v1     clock pins and power grid below             -2.2        not run
 v3     one repeater on each merge link (130 um)    +25.2       -17.4, 20                 pass
+v4     bank at 5% derate, scan_en setup left out   +26.7       -2.0, 1                   +9.7
 =====  ==========================================  ==========  ========================  ==========
 
 The worst endpoint of try6 was an input port path, ``host_rd_valid`` into
@@ -96,15 +96,25 @@ gates at the far end of each link see the slow edge of 125 um of wire, and
 sign-off timed each of them 5 to 15 ps slower than the flow
 (``remap50841``: 78.3 ps against 63.3 ps). A trial with the repeater in the
 middle of each link instead ended at -51.3 ps at sign-off (326 endpoints)
-and was dropped. v3 is the layout that went to the whole sign-off run.
+and was dropped.
 
-The miss that is left, 17.4 ps on 20 endpoints, lies on the same chains from
-the valid outputs of ``u_bank0`` and ``u_bank7``. The bank's own
-clock-to-output for ``fwd_valid`` and ``drn_valid`` is 371 ps of the 952 ps,
-and the chain crosses four merge stages and 440 um. Three ways remain: a
-faster valid output in the bank, which needs the bank to be built and signed
-off again, a register stage in each half of the chains (design review row
-P1), or a flow whose timer agrees with sign-off's on slow edges.
+Two constraint matters closed most of what was left. The top's SDC gave the
+bank's timing view the 10% derate meant for a block with a single view, from
+the time when the bank's abstract had only its slow view; it has a view for
+each corner now and takes the cells' 5%. The flat run on v3 (``make
+flat-timing``, the banks' own netlists and parasitics at their instances)
+read setup at +6.2 ps where the hierarchical run read -17.4 ps, and the
+difference is that derate on the bank's 371 ps clock-to-output. Second, the
+layout flow leaves scan_en live for hold repair on the shift paths, and its
+setup paths into the lclk registers' enables (-71.8 ps in the flow) had
+stalled the setup repair; no sign-off mode times them, so the flow now makes
+them false for setup. v4 is the layout that went to the whole sign-off run.
+
+The miss that is left, 2.0 ps on one endpoint, lies on the drain chain from
+``u_bank0/drn_valid`` into ``u_rwd_fifo.capture_data[487]``. The flow closes
+it at +26.7 ps. An ECO stage on the routed top with a margin against
+sign-off's slower reading of slow edges, or a register stage in each half of
+the chains (design review row P1), would close it.
 
 Clock pins and clock layers
 ---------------------------
@@ -118,8 +128,9 @@ stays on M3 because an M7 pin spoiled its timing in a trial, gets a BUFx12f
 right at the pin after the tree's repairs. The other sixteen lay on three
 inner clock nets that the router stepped down to M5 with an M4 jog where no
 middle track was free; re-routing with the same rule met the same wall. The
-jog hook now routes such nets at plain spacing, in up to three rounds. On v3
-it cleared 18 jogged nets in one round and the check found no exception.
+jog hook now routes such nets at plain spacing, in up to three rounds. On v4
+it cleared five jogged nets in one round (18 on v3) and the check found no
+exception.
 
 Power grid
 ----------
@@ -146,37 +157,53 @@ drop VSS                        3.27%, at ``g_macro[3]``      1.88%
 Whole sign-off run
 ------------------
 
-``signoff run signoff/wdb_top.toml --record`` ran on v3 with every check.
-Setup, hold, IR and DRC as read there::
+``signoff run signoff/wdb_top.toml --record`` ran with every check on v3 and
+again on v4. On v3 setup failed by 17.4 ps on 20 endpoints and DRC on the
+SRAM abstracts (below); hold (+11.7 ps), port skew (36.7 ps), the static drop
+(1.67% VDD, 1.87% VSS) and every other check passed. The v3 run read the
+pending list as it stood at its start and so also failed on rows that its own
+results had emptied; those rows are gone. On v4, as read there::
 
-  FAIL  slack   setup/func/SS: -0.017425 ns, u_bank0/fwd_valid to u_forward_out.host_fwd_data[481]$_DFF_P_/D;
-                20 of 19256 endpoints miss, by 0.09016 ns in all
-  FAIL  drc     rule/M4.W.3: 977 of 'M4 vertical width may not be an even integer multiple of its minimum width'
-  OPEN  levels  wdb_bank: no run of its own has judged this GDS
-  figures: power_mw=132.39 setup_slack_ns=-0.017425 hold_slack_ns=0.011708 ir_drop_pct=1.867 placed_cells=78675
+  OPEN  slack   setup/func/SS: -0.002029 ns, u_bank0/drn_valid to u_rwd_fifo.capture_data[487]$_DFF_P_/D;
+                1 of 19256 endpoints miss
+  FAIL  clocks  port_skew/func/SS/clk: 0.052278 ns (at most 0.0476), u_rwd_fifo.capture_data[59]$_DFF_P_/CLK
+                at 0.5511, mean 0.4988; 2 of 1969 port registers over
+  FAIL  ir      drop/VSS: 2.171 % (at most 2), 15.2 mV at cts_macro_clock_6 (474.066, 28.08)
+  OPEN  drc     rule/M4.W.3: 977 markers, all on the SRAM abstracts (tool row)
+  figures: power_mw=791.11 (eight banks at 82.08 mW each) setup_slack_ns=-0.002029 hold_slack_ns=0.009718
+           ir_drop_pct=2.171 placed_cells=82709
 
-The run read the pending list as it stood at its start, so it also failed on
-rows that its own results had emptied (hold, port skew, IR, three DRC rules);
-those rows are gone. Port skew was 36.7 ps against 47.6 ps, the static drop
-1.67% on VDD and 1.87% on VSS, and every other check passed. All 977 M4.W.3
-markers lie on the M4 supply bars of the 82 SRAMs, which the command draws from
-the kit's LEF since the SRAM has no layout (``make drc-macro-markers``). The
-bank's GDS had been streamed again with a new date since its own run, hence
-the levels item. The bank's whole run on its current GDS then gave SIGNOFF
-PASS with the same figures, and ``--only levels`` at the top passed.
+Every other check passed, levels included.
 
-``runs/wdb_top_routed.png`` is ``build/wdb_top/routed.png`` of v3 cut to 128
+So v4 closed setup to one endpoint but lost the margins that v3 had on port
+skew and on the drop at VSS. The capture registers' gate took its whole
+51.2 ps from one BUFx4, and the tree's mean arrival came out earlier; the
+worst drop sits at a clock driver above the memory row. Both rest on margins
+of a few ps or tenths of a point, and moved with the layout.
+
+All M4.W.3 markers lie on the M4 supply bars of the 82 SRAMs, which the
+command draws from the kit's LEF since the SRAM has no layout (``make
+drc-macro-markers``). The bank's GDS had been streamed again with a new date
+since its own run, which the v3 run's levels item showed; the bank's whole run
+on its current GDS then gave SIGNOFF PASS with the same figures.
+
+``runs/wdb_top_routed.png`` is ``build/wdb_top/routed.png`` of v4 cut to 128
 colours, and ``runs/wdb_top_small.png`` the same scaled to 900 pixels, both
 with ImageMagick's ``convert``.
 
 Open points
 -----------
 
-* The drop passes by 0.45 mV on VDD. The worst points are now cells in the
-  channels between the memories and above their row, fed through 7 um of a
-  band M5 strap.
+* Setup, 2.0 ps on one endpoint: an ECO stage on the routed top with a margin
+  against sign-off's slower reading of slow edges, or the register stage of
+  row P1.
+* Port skew, 52.3 ps: the capture registers' delay in smaller steps, nearer
+  40 ps.
+* The drop at VSS, 2.17%: the worst points are cells in the channels between
+  the memories and above their row, fed through 7 um of a band M5 strap. An M6
+  strap across those channels or more feed points would give margin.
 * The DRC items on the SRAM abstracts stay open as a tool matter. The bank's
   own run drew 36 of its 108 windows and no SRAM bar, so another draw would
   mark the same bars in the bank.
-* The lead given to the end banks' clocks came to 5.2 ps and -3.2 ps; it does
-  nothing useful as built and could be taken out.
+* The lead given to the end banks' clocks came to 8.8 and 13.5 ps on v4 but
+  5.2 and -3.2 ps on v3; it is small and not dependable as built.
