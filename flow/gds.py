@@ -50,8 +50,10 @@ def main():
     if faults:
         sys.exit(1)
 
+    # No time stamp, so that an unchanged layout streams to the same file
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     result.write(os.environ["GDS_OUTPUT"], save)
     print(f"gds: {result.cells()} cells written to {os.environ['GDS_OUTPUT']}")
 
