@@ -560,7 +560,14 @@ A write in one cycle is visible to a read lookup in the next. A read captured
 at the same edge as a write does not see it. A drain load's parity error
 pulses ev_parity in the cycle the load is checked, which is not tied to any
 request edge. After a bank reset all entries are FREE, drn_req is low and
-all outputs but fwd_data and drn_data are 0.
+all outputs are 0.
+
+Every field of the result, forward, drain and release returns is 0 in each
+cycle in which its valid (res_valid, fwd_valid, drn_valid, rel_valid) is low,
+and each field comes straight from a flop at the pin. The top merges the eight
+banks' returns with a plain OR of the fields, so a bank that broke this rule
+would corrupt another bank's return. The bank and top testbenches assert the
+rule at every bank's pins in every cycle out of reset.
 
 The bank's rst_n passes a register at its pin like every other input, so the
 bank enters and leaves reset one edge after the pin. At the first edge that

@@ -664,6 +664,33 @@ that, 1003.05 um. The 117.7 um left over the bank row is split 55% north and
 45% south, which is 64.8 um and 52.9 um, above the bands' floors of 55 um and
 45 um from their tracks. The die is 1003.05 × 200.61 um, 0.2012 mm².
 
+Returns without valid masking
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first change after freeze comes from the top's sign-off timing. Its worst
+setup path at SS read::
+
+  slack  max  setup  -0.002029  u_rwd_fifo.capture_data[487]$_DFF_P_/D  u_bank0/drn_valid
+
+The merge stages ANDed each bank field with that bank's valid, so every
+bank's drn_valid fanned out to about 640 gates at its stage before the data
+could move on, and the merged valid then drove the RwD capture gate's enable
+after crossing the strip. The forward return was built the same way. Three
+clock gates had been delayed by about 40 ps and the end banks' clocks led by
+up to 40 ps to cover these paths, which in turn broke the port skew limit on
+the RwD capture registers (52.3 ps against 47.6 ps).
+
+Now every bank drives its return fields at zero while their valid is low,
+from flops at its pins (Aktobe-WDB interface, Bank returns). The drain moves
+its held line into a return register at grant and zeroes it in the next
+cycle, the forward register zeroes in the cycle after a forward, and the
+result and release flops load zero without their valid. The merge stages are
+a plain OR. The RwD capture gate opens on the drain arbiter's in_flight[2],
+the cycle in which a granted return arrives, and the host_fwd register's gate
+opens FWD_LAT + 1 edges after any bank read leaves the steering. The merged
+valids now drive only a flop and a few gates each. The clock delays and leads
+are removed from the tree stage. The bank gains about 600 return flops.
+
 Floorplan
 =========
 
