@@ -76,12 +76,7 @@ flow-all: wdb_top-all
 
 # Back end. The tree starts from the repair at global route, the top routes with its own script, and
 # the GDS takes the bank's own layout along with the kit's cells.
-# The forward stage, the RwD capture registers and the hold table are clocked about 40 ps late, the
-# end banks up to 40 ps early.
-wdb_top_CTS_ENV := CTS_MAX_SKEW=25 CTS_MAX_SLEW=45 CTS_MACRO_LEAD=70 CTS_HOLD_MARGIN=10 CTS_SETUP_MARGIN=25 \
-  CTS_DELAY_SCRIPT=flow/top/clock_delays.tcl CTS_DELAY_BUFFER=BUFx4_ASAP7_75t_L \
-  CTS_DELAY_PINS="u_forward_out.u_gate.u_icg/CLK=40 u_rwd_fifo.u_capture_gate.u_icg/CLK=40 u_hold_table.state*/CLK=40" \
-  CTS_CLOCK_LEAD=40 CTS_LEAD_PINS="u_bank0/clk u_bank7/clk"
+wdb_top_CTS_ENV := CTS_MAX_SKEW=25 CTS_MAX_SLEW=45 CTS_MACRO_LEAD=70 CTS_HOLD_MARGIN=10 CTS_SETUP_MARGIN=25
 # Setup is repaired 25 ps past zero after the tree, since sign-off's delay calculation reads the
 # long band wires up to 9% slower than the flow's.
 wdb_top_ROUTE_ENV := ROUTE_HOLD_MARGIN=10 ROUTE_SETUP_MARGIN=25
