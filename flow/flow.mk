@@ -135,7 +135,8 @@ wdb_bank_SDC_SOURCES := constraints/wdb_bank.boundary.sdc constraints/wdb_bank.p
 wdb_bank_BLACKBOX_LIBS := $(SRAM_LIB)
 wdb_bank_MACRO_LEFS := $(SRAM_LEF)
 BANK_PARITY_SRAM ?= *parity*
-wdb_bank_ENV := FLOW_PARITY_SRAM='$(BANK_PARITY_SRAM)'
+# the outline frozen with the RTL: 115.182 x 82.89 um
+wdb_bank_ENV := FLOW_PARITY_SRAM='$(BANK_PARITY_SRAM)' BANK_DIE_HEIGHT=82.89
 $(eval $(call flow_level,wdb_bank))
 
 # abstract of the placed bank, for a top that starts before the bank is routed

@@ -1,4 +1,4 @@
-# wdb_bank floorplan: die from placed cell area, SRAM row, pins by bus, keep-outs, taps
+# wdb_bank floorplan: frozen outline, SRAM row, pins by bus, keep-outs, taps
 
 set platform $::env(FLOW_PLATFORM)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -64,6 +64,14 @@ set core_rows [expr {int(ceil($core_area / $die_width / $row_height))}]
 # Two rows of margin north and south hold the pins clear of the grid's M5 straps.
 set margin [expr {2 * $row_height}]
 set die_height [expr {$core_rows * $row_height + 2 * $margin}]
+
+# The outline stays at the one frozen with the RTL, which the top's floorplan and the area
+# goal follow; the height from utilization is only reported against it.
+if {[info exists ::env(BANK_DIE_HEIGHT)]} {
+  puts [format "floorplan: %.2f um from %.0f%% utilization, frozen outline %.2f um" \
+    $die_height [expr {100 * $utilization}] $::env(BANK_DIE_HEIGHT)]
+  set die_height $::env(BANK_DIE_HEIGHT)
+}
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, die %.2f x %.2f um" \
   $cell_area $sram_area $die_width $die_height]
 
