@@ -15,6 +15,7 @@ include tb/tb.mk
 include tb/bank.mk
 include model/model.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 .PHONY: all
 all: flow-all

@@ -1,0 +1,163 @@
+# Hand-off views of both levels under $(BUILD)/handoff, from the final databases. Each view is
+# redone when the hash of its inputs changes (flow/stamp.sh), as in the flow.
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := wdb_bank wdb_top
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_SPEF_CORNERS := ss ff
+handoff_corner_upper_ss := SLOW
+handoff_corner_upper_tt := TYPICAL
+handoff_corner_upper_ff := FAST
+
+# modes, their SDC, and the modes that get a timing model
+wdb_bank_HANDOFF_MODES := func shift
+wdb_bank_HANDOFF_SDC_func := constraints/wdb_bank.func.sdc
+wdb_bank_HANDOFF_SDC_shift := constraints/wdb_bank.shift.sdc
+wdb_bank_HANDOFF_MODELS := func
+wdb_top_HANDOFF_MODES := func shift
+wdb_top_HANDOFF_SDC_func := constraints/wdb_top.func.sdc
+wdb_top_HANDOFF_SDC_shift := constraints/wdb_top.shift.sdc
+wdb_top_HANDOFF_MODELS := func shift
+
+# The top is timed against the bank's own hand-off models.
+wdb_bank_HANDOFF_MACRO_LIBS = $(SRAM_LIB)
+wdb_top_HANDOFF_MACRO_LIBS = $(SRAM_LIB) $(HANDOFF)/wdb_bank/wdb_bank_$(1).lib
+wdb_bank_HANDOFF_BLOCKS :=
+wdb_top_HANDOFF_BLOCKS := wdb_bank
+
+handoff_lib = $(HANDOFF)/$(1)/$(1)$(if $(filter-out func,$(2)),_$(2))_$(3).lib
+handoff_sdc = $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc
+HANDOFF_RECORD = $(PYTHON_EXE) scripts/manifest.py record --records $(HANDOFF)/records
+
+# Session settings of a level at one corner: its database and SPEF, and that corner's macro models.
+handoff_run = $($(1)_RUN) FLOW_CORNERS=$(view_corner_$(2)) FLOW_INPUT=$(BUILD)/$(1)/final.odb \
+  FLOW_SPEF=$(BUILD)/$(1)/final.spef FLOW_MACRO_LIBS='$(call $(1)_HANDOFF_MACRO_LIBS,$(2))' \
+  FLOW_MACRO_LIBS_$(handoff_corner_upper_$(2))='$(call $(1)_HANDOFF_MACRO_LIBS,$(2))' \
+  HANDOFF_WORK=$(HANDOFF)/$(1)/work
+
+# SDC of one mode at one corner ($(1) level, $(2) mode, $(3) corner), and its check in a fresh session
+define handoff_sdc_rules
+$(HANDOFF)/$(1)/stamps/sdc_$(2)_$(3): $(BUILD)/$(1)/final.odb $(call $(1)_HANDOFF_MACRO_LIBS,$(3)) FORCE
+	@STAMP_SETTINGS='$(2) $(3)' flow/stamp.sh $$@ $(BUILD)/$(1)/stamps/final \
+	  flow/handoff_sdc.tcl flow/corners.tcl $$($(1)_HANDOFF_SDC_$(2)) $$($(1)_SDC_SOURCES) $(call $(1)_HANDOFF_MACRO_LIBS,$(3))
+
+$(call handoff_sdc,$(1),$(2),$(3)): $(HANDOFF)/$(1)/stamps/sdc_$(2)_$(3)
+	@mkdir -p $(HANDOFF)/$(1)/work $(HANDOFF)/$(1)/logs
+	$$(call handoff_run,$(1),$(3)) HANDOFF_MODE=$(2) HANDOFF_SDC_SOURCE=$$($(1)_HANDOFF_SDC_$(2)) \
+	  HANDOFF_FACTS=$(HANDOFF)/$(1)/work/sdc_$(2)_$(3).facts FLOW_OUTPUT=$$@.part \
+	  $$(PNR) -log $(HANDOFF)/$(1)/logs/sdc_$(2)_$(3).log flow/handoff_sdc.tcl > /dev/null
+	mv $$@.part $$@
+	$$(HANDOFF_RECORD) --file $$@ --stage handoff-sdc --level $(1) --corner $(3) --mode $(2)
+
+$(HANDOFF)/$(1)/checks/sdc_$(2)_$(3).txt: $(call handoff_sdc,$(1),$(2),$(3)) $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_ss.spef flow/handoff_sdc_check.tcl
+	@mkdir -p $$(@D)
+	FLOW_CORNERS=$(view_corner_$(3)) FLOW_TOP=$$($(1)_TOP) HANDOFF_MACRO_LIBS='$(call $(1)_HANDOFF_MACRO_LIBS,$(3))' \
+	  HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_ss.spef HANDOFF_SDC=$$< \
+	  HANDOFF_FACTS=$(HANDOFF)/$(1)/work/sdc_$(2)_$(3).facts CHECK_REPORT=$$@.part \
+	  $$(PNR) -log $(HANDOFF)/$(1)/logs/check_sdc_$(2)_$(3).log flow/handoff_sdc_check.tcl > /dev/null
+	@sed -n '/^handoff: reading/,/^handoff: read /p' $(HANDOFF)/$(1)/logs/check_sdc_$(2)_$(3).log \
+	  | grep -E 'WARNING|ERROR|Error' && { echo "handoff: $$< reads with messages"; exit 1; } || true
+	mv $$@.part $$@
+endef
+
+# timing model of one mode at one corner, from that corner's hand-off SDC
+define handoff_lib_rules
+$(HANDOFF)/$(1)/stamps/lib_$(2)_$(3): $(HANDOFF)/$(1)/stamps/sdc_$(2)_$(3) FORCE
+	@flow/stamp.sh $$@ $(HANDOFF)/$(1)/stamps/sdc_$(2)_$(3) flow/handoff_views.tcl
+
+$(call handoff_lib,$(1),$(2),$(3)): $(HANDOFF)/$(1)/stamps/lib_$(2)_$(3) $(call handoff_sdc,$(1),$(2),$(3))
+	$$(call handoff_run,$(1),$(3)) FLOW_VIEW=lib HANDOFF_SDC=$(call handoff_sdc,$(1),$(2),$(3)) FLOW_OUTPUT=$$@ \
+	  $$(PNR) -log $(HANDOFF)/$(1)/logs/lib_$(2)_$(3).log flow/handoff_views.tcl > /dev/null
+	$$(HANDOFF_RECORD) --file $$@ --stage handoff-lib --level $(1) --corner $(3) --mode $(2)
+endef
+
+# layout, abstract, netlist and SPEF of a level
+define handoff_level_rules
+$(HANDOFF)/$(1)/stamps/gds: $(BUILD)/$(1)/final.gds $(foreach block,$($(1)_HANDOFF_BLOCKS),$(HANDOFF)/$(block)/$(block).gds) FORCE
+	@mkdir -p $$(@D) && flow/stamp.sh $$@ $(BUILD)/$(1)/stamps/final flow/gds.py flow/handoff_gds.py \
+	  $(foreach block,$($(1)_HANDOFF_BLOCKS),$(HANDOFF)/$(block)/stamps/gds)
+
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/stamps/gds
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	HANDOFF_SOURCE=$(BUILD)/$(1)/final.gds HANDOFF_OUTPUT=$$@.part HANDOFF_TOP=$$($(1)_TOP) \
+	  HANDOFF_BLOCKS='$(foreach block,$($(1)_HANDOFF_BLOCKS),$(block)=$(HANDOFF)/$(block)/$(block).gds)' \
+	  $$(PYTHON_EXE) flow/handoff_gds.py > $(HANDOFF)/$(1)/logs/gds.log 2>&1 || { cat $(HANDOFF)/$(1)/logs/gds.log; exit 1; }
+	@cat $(HANDOFF)/$(1)/logs/gds.log
+	mv $$@.part $$@
+	$$(HANDOFF_RECORD) --file $$@ --stage handoff-gds --level $(1)
+
+$(HANDOFF)/$(1)/stamps/lef: $(BUILD)/$(1)/final.odb $$(FLOW_RULES) FORCE
+	@mkdir -p $$(@D) && flow/stamp.sh $$@ $(BUILD)/$(1)/stamps/final flow/handoff_views.tcl $$(FLOW_RULES)
+
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/stamps/lef
+	@mkdir -p $(HANDOFF)/$(1)/work $(HANDOFF)/$(1)/logs
+	$$(call handoff_run,$(1),ss) FLOW_VIEW=lef FLOW_OUTPUT=$$@ \
+	  $$(PNR) -log $(HANDOFF)/$(1)/logs/lef.log flow/handoff_views.tcl > /dev/null
+	@grep '^handoff:' $(HANDOFF)/$(1)/logs/lef.log
+	$$(HANDOFF_RECORD) --file $$@ --stage handoff-lef --level $(1)
+
+$(HANDOFF)/$(1)/stamps/chains: $(BUILD)/$(1)/final.odb FORCE
+	@mkdir -p $$(@D) && flow/stamp.sh $$@ $(BUILD)/$(1)/stamps/final flow/handoff_chains.tcl scripts/scan_trace.tcl
+
+$(HANDOFF)/$(1)/$(1)_chains.txt: $(HANDOFF)/$(1)/stamps/chains
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	FLOW_INPUT=$(BUILD)/$(1)/final.odb FLOW_TOP=$$($(1)_TOP) FLOW_OUTPUT=$$@ \
+	  $$(PNR) -log $(HANDOFF)/$(1)/logs/chains.log flow/handoff_chains.tcl > /dev/null
+	$$(HANDOFF_RECORD) --file $$@ --stage handoff-chains --level $(1) --mode shift
+
+$(HANDOFF)/$(1)/stamps/final: $(BUILD)/$(1)/final.odb FORCE
+	@mkdir -p $$(@D) && flow/stamp.sh $$@ $(BUILD)/$(1)/stamps/final
+
+# The netlist holds the stitched scan chains. The kit has one set of extraction rules, so the
+# SPEF of the slow corner (max RC) and of the fast one (min RC) are the same extraction.
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF)/$(1)/stamps/final
+	cp $(BUILD)/$(1)/final.v $$@
+	$$(HANDOFF_RECORD) --file $$@ --stage handoff-netlist --level $(1)
+
+$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/$(1)/stamps/final
+	cp $(BUILD)/$(1)/final.spef $$@
+	$$(HANDOFF_RECORD) --file $$@ --stage handoff-spef --level $(1) --corner $$*
+
+$(foreach mode,$($(1)_HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rules,$(1),$(mode),$(corner)))))
+$(foreach mode,$($(1)_HANDOFF_MODELS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_lib_rules,$(1),$(mode),$(corner)))))
+
+$(1)_HANDOFF_FILES := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_chains.txt \
+  $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+  $(foreach mode,$($(1)_HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(1),$(mode),$(corner)))) \
+  $(foreach mode,$($(1)_HANDOFF_MODELS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lib,$(1),$(mode),$(corner))))
+$(1)_HANDOFF_CHECKS := $(foreach mode,$($(1)_HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF)/$(1)/checks/sdc_$(mode)_$(corner).txt))
+
+.PHONY: $(1)-handoff
+$(1)-handoff: $$($(1)_HANDOFF_FILES) $$($(1)_HANDOFF_CHECKS)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))
+
+# manifest of every view, with the notes on what each leaves out
+$(HANDOFF)/MANIFEST.csv: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_FILES)) scripts/manifest.py flow/handoff_notes.tsv
+	$(PYTHON_EXE) scripts/manifest.py write --records $(HANDOFF)/records --notes flow/handoff_notes.tsv \
+	  --root $(HANDOFF) --output $@ $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_FILES))
+
+.PHONY: handoff
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(level)-handoff) $(HANDOFF)/MANIFEST.csv
+
+# The SDC check must fail on the project's own SDC, which sources other files, and on budgets
+# written as numbers without the clock arrival.
+HANDOFF_SDC_BAD := constraints/wdb_bank.func.sdc tests/cases/handoff_unresolved.sdc
+
+.PHONY: handoff-sdc-test
+handoff-sdc-test: $(HANDOFF)/wdb_bank/wdb_bank.v $(HANDOFF)/wdb_bank/wdb_bank_ss.spef $(call handoff_sdc,wdb_bank,func,ss)
+	@mkdir -p $(HANDOFF)/tests
+	@for sdc in $(HANDOFF_SDC_BAD); do \
+	  report=$(HANDOFF)/tests/$$(basename $$sdc .sdc).txt; rm -f $$report.part; \
+	  if FLOW_CORNERS=slow FLOW_TOP=wdb_bank HANDOFF_MACRO_LIBS='$(SRAM_LIB)' HANDOFF_NETLIST=$(HANDOFF)/wdb_bank/wdb_bank.v \
+	    HANDOFF_SPEF=$(HANDOFF)/wdb_bank/wdb_bank_ss.spef HANDOFF_SDC=$$sdc \
+	    HANDOFF_FACTS=$(HANDOFF)/wdb_bank/work/sdc_func_ss.facts CHECK_REPORT=$$report.part \
+	    $(PNR) -log $(HANDOFF)/tests/$$(basename $$sdc .sdc).log flow/handoff_sdc_check.tcl > /dev/null 2>&1; then \
+	    echo "handoff-sdc-test: $$sdc passed"; exit 1; fi; \
+	  grep -q '^fault: ' $$report.part || { echo "handoff-sdc-test: $$sdc failed without a fault"; exit 1; }; \
+	  echo "handoff-sdc-test: $$sdc fails: $$(grep -m1 '^fault: ' $$report.part)"; \
+	done
