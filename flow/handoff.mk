@@ -144,6 +144,43 @@ $(HANDOFF)/MANIFEST.csv: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_FI
 .PHONY: handoff
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(level)-handoff) $(HANDOFF)/MANIFEST.csv
 
+# Manufacturability rules on any layout of either level, or on the chip around it:
+#   make rules-check DEF=FILE [ROLE=partition|top] [CLOCK_PORTS='clk lclk'] [MACRO_LEFS='A.lef B.lef']
+# A DEF of wdb_bank is judged as a partition and any other DEF as a top, unless ROLE says otherwise.
+# A database (.odb) needs ROLE. The report goes to RULES_REPORT, and the exit status is 1 on any exception.
+MACRO_LEFS ?= $(SRAM_LEF) $(WDB_BANK_LEF)
+RULES_REPORT ?= $(BUILD)/rules/check_$(basename $(notdir $(DEF))).txt
+rules_design = $(if $(filter %.def,$(DEF)),$(shell sed -n 's/^DESIGN \([^ ;]*\).*/\1/p' $(DEF) | head -1))
+rules_role = $(or $(ROLE),$(if $(rules_design),$(if $(filter wdb_bank,$(rules_design)),partition,top)))
+rules_clock_ports = $(or $(CLOCK_PORTS),$(if $(filter top,$(rules_role)),clk lclk,clk))
+
+.PHONY: rules-check
+rules-check: $(FLOW_RULES)
+	@test -f "$(DEF)" || { echo "rules-check: name a layout, DEF=FILE (.def or .odb)"; exit 2; }
+	@test -n "$(rules_role)" || { echo "rules-check: a database needs ROLE=partition or ROLE=top"; exit 2; }
+	@mkdir -p $(dir $(RULES_REPORT))
+	@echo "rules-check: $(DEF) as a $(rules_role), clocks $(rules_clock_ports)"
+	@FLOW_ROLE=$(rules_role) FLOW_INPUT=$(DEF) FLOW_MACRO_LEFS='$(MACRO_LEFS)' FLOW_CLOCK_PORTS='$(rules_clock_ports)' \
+	  CHECK_REPORT=$(RULES_REPORT) $(PNR) -log $(RULES_REPORT:.txt=.log) flow/rules/check.tcl > /dev/null 2>&1; \
+	  status=$$?; \
+	  if [ ! -f $(RULES_REPORT) ] || ! grep -q '^exceptions: ' $(RULES_REPORT); then \
+	    echo "rules-check: the check did not finish, see $(RULES_REPORT:.txt=.log)"; tail -3 $(RULES_REPORT:.txt=.log); exit 1; fi; \
+	  grep -v '^exception: ' $(RULES_REPORT); grep '^exception: ' $(RULES_REPORT) | head -20; \
+	  echo "rules-check: report in $(RULES_REPORT)"; exit $$status
+
+# The wrapper must fail on a bad layout of each role and name every kind of exception in it.
+.PHONY: rules-check-test
+rules-check-test:
+	@for case in 'tests/cases/rules_bad.def partition' 'tests/cases/rules_bad_top.def'; do \
+	  set -- $$case; report=$(BUILD)/rules/check_test_$$(basename $$1 .def).txt; rm -f $$report; \
+	  if $(MAKE) --no-print-directory rules-check DEF=$$1 ROLE=$$2 RULES_REPORT=$$report > /dev/null 2>&1; then \
+	    echo "rules-check-test: $$1 passed"; exit 1; fi; \
+	  for kind in clock_layer padding reserved_track; do \
+	    grep -q "^exception: $$kind " $$report || { echo "rules-check-test: $$kind missed in $$1"; exit 1; }; \
+	  done; \
+	  echo "rules-check-test: $$1 fails with every kind of exception"; \
+	done
+
 # The SDC check must fail on the project's own SDC, which sources other files, and on budgets
 # written as numbers without the clock arrival.
 HANDOFF_SDC_BAD := constraints/wdb_bank.func.sdc tests/cases/handoff_unresolved.sdc

@@ -1,0 +1,27 @@
+# A top-level layout with one exception to each manufacturability rule
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN rules_bad_top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10800 1080 ) ;
+ROW ROW_0 asap7sc7p5t 0 0 FS DO 200 BY 1 STEP 54 0 ;
+COMPONENTS 5 ;
+- u_padded AO222x2_ASAP7_75t_L + PLACED ( 1080 0 ) FS ;
+- u_neighbour INVx1_ASAP7_75t_L + PLACED ( 1728 0 ) FS ;
+- u_root BUFx2_ASAP7_75t_L + PLACED ( 540 0 ) FS ;
+- u_leaf BUFx2_ASAP7_75t_L + PLACED ( 8100 0 ) FS ;
+- u_flop DFFHQNx1_ASAP7_75t_L + PLACED ( 9180 0 ) FS ;
+END COMPONENTS
+PINS 1 ;
+- clk + NET clk + DIRECTION INPUT + USE CLOCK ;
+END PINS
+NETS 4 ;
+- clk ( PIN clk ) ( u_root A ) + USE CLOCK ;
+- clk_trunk ( u_root Y ) ( u_leaf A ) + USE CLOCK
+  + ROUTED M2 ( 700 135 ) ( 8200 * ) ;
+- clk_leaf ( u_leaf Y ) ( u_flop CLK ) + USE CLOCK ;
+- data ( u_neighbour Y ) ( u_padded A1 )
+  + ROUTED M7 ( 1040 100 ) ( * 900 ) ;
+END NETS
+END DESIGN
