@@ -2,80 +2,378 @@
 Aktobe-WDB integration
 =======================
 
-The block is delivered as one hardened macro, ``wdb_top``, which holds its
-eight ``wdb_bank`` partitions and ten RwD FIFO SRAMs. Chip integration places
-it as a 5:1 strip between the home agent (north) and the link layer (south),
-connects two clocks, two resets, the host and link channels, the scan ports
-and the supply, and feeds the M9 straps from its bumps. Port meanings and
-transfer rules are in Aktobe-WDB interface. This note covers what the
-integrator must provide around the block.
+The block is delivered as one hardened macro, ``wdb_top``, a 5:1 strip that holds its eight
+``wdb_bank`` partitions in a row and ten RwD FIFO SRAMs. The chip places it between the home
+agent (north) and the link layer (south), connects two clocks, two resets, the host and link
+channels, the scan ports and the supply, and feeds the M9 straps from its bumps. Port meanings
+and transfer rules are in Aktobe-WDB interface. This note covers what the chip must provide
+around the block and what the hand-off views hold.
 
-Views
-=====
+Figures change with every layout. Each one below names the run or report that gives it. The
+tables are refreshed from the final build, and ``build/handoff/MANIFEST.csv`` lists the files
+that the figures come from, with the commit that wrote each one.
 
-``make`` builds every view from the repository. Paths are under ``build/``.
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels from their final databases into
+``build/handoff/LEVEL/`` and lists them in ``build/handoff/MANIFEST.csv``, with the stage that
+writes each file, its corner and mode, the commit, its size and hash, and what the view leaves
+out. Each view is written again only when the content of its inputs changes. On the seeded
+build the whole target took 1 min 58 s from an empty ``build/handoff`` and 1.4 s when nothing
+had changed (4 threads).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 38 40
 
    * - view
-     - files
+     - files (LEVEL is ``wdb_bank`` or ``wdb_top``)
+     - notes
    * - layout
-     - ``wdb_top/final.gds``, ``wdb_bank/final.gds``
+     - ``LEVEL.gds``
+     - streamed again without dates. The top holds the bank's hand-off layout, and the stage
+       checks that the two agree. The SRAM is an empty cell, since the kit has no layout for it.
    * - abstract
-     - ``wdb_top/wdb_top.lef``, ``wdb_bank/wdb_bank.lef``
+     - ``LEVEL.lef``
+     - pins, and every used layer closed over the block except the reserved tracks
+       (see Routing over the block)
    * - timing models
-     - ``wdb_top/wdb_top_{ss,tt,ff}.lib``, ``wdb_bank/wdb_bank_{ss,tt,ff}.lib``
+     - ``LEVEL_{ss,tt,ff}.lib``, ``wdb_top_shift_{ss,tt,ff}.lib``
+     - one session a corner, from the hand-off SDC without drivers and loads
    * - netlist
-     - ``wdb_top/final.v``, ``wdb_bank/final.v``
+     - ``LEVEL.v``
+     - routed netlist with the stitched scan chains, fill and taps included
    * - parasitics
-     - ``wdb_top/final_{ss,ff}.spef``, ``wdb_bank/final_{ss,ff}.spef``
+     - ``LEVEL_ss.spef``, ``LEVEL_ff.spef``
+     - the kit has one set of extraction rules, so max RC (SS) and min RC (FF) are the same
+       extraction
    * - constraints
-     - ``constraints/wdb_top.func.sdc``, ``constraints/wdb_top.shift.sdc``
+     - ``LEVEL_{func,shift}_{ss,tt,ff}.sdc``
+     - standalone, port budgets as numbers (see Port timing)
+   * - scan chains
+     - ``LEVEL_chains.txt``
+     - every chain in shift order, traced from the routed database
 
-The SRAM macro has a typical Liberty view only. Every timing figure that
-passes through it takes a 10% derate and is an estimate.
+The top's timing models cover the functional mode. Shift mode has models of its own,
+``wdb_top_shift_*.lib``, in which the scan ports are timed with scan_en at 1. The functional
+models also carry the scan ports' arcs, because a scan flop checks its scan input whatever
+scan_en holds. What the functional models leave out of shift mode is its 10 ns periods and
+scan_en itself. scan_en has no arc in any model of the top, since it is held by case analysis
+in both modes. The layout flow repaired hold on scan_en against a zero input delay on clk and
+left its setup untimed, so its switch between shift and capture is not timed by the block. The bank's models are written in functional mode, which also times scan_en and
+the scan ports at the core period. Its shift mode differs only in its period.
 
-Clocks and resets
-=================
+Every model leaves out paths from port to port (the block registers every port, so none is
+expected) and the drivers and loads of the neighbours, because a driving cell in the model's
+SDC is counted into every arc.
 
-clk (952 ps) enters at the middle of the north edge on an M7 pin, and lclk
-(1000 ps) at the middle of the south edge. They are asynchronous to each other. In scan shift
-both run at 10 ns with scan_en at 1. rst_n and lrst_n are asynchronous, active
-low, and synchronized inside the block. Each must be held low for at least the
-minimum length that Aktobe-WDB plan gives in its section on reset lengths.
+Placing and connecting
+======================
 
-The link layer drives link_clean. After any reset of the block the drain
-grants nothing until link_clean has been seen high, so the link layer must
-raise it once it holds no RwD of this port that has neither completed nor
-been discarded, and no completion of one is still to come. A link layer that
-raises it early can let an RwD from before the reset land after a newer RwD
-of the same line.
+Pins
+----
+
+The strip is 1003.05 x 200.61 um (sign-off run ``top_v4``, figures ``die_width_um`` and
+``die_height_um``). Signal pins alternate between M3 and M5 on each edge, except clk, which
+enters on M7. The counts below come from ``build/wdb_top/final.odb``.
+
+.. list-table:: wdb_top pins
+   :header-rows: 1
+   :widths: 16 46 20 18
+
+   * - edge
+     - pins
+     - layers
+     - count
+   * - north, middle 30 um
+     - clk, rst_n, scan_en, scan_in[35:0], scan_out[35:0]
+     - M7 (clk), M3, M5
+     - 75
+   * - north, west of middle
+     - host_wr_*, host_wack_*
+     - M3, M5
+     - 659
+   * - north, east of middle
+     - host_rd_*, host_fwd_*
+     - M3, M5
+     - 595
+   * - south, under the FIFO SRAMs
+     - link_rwd_*
+     - M3, M5
+     - 642
+   * - south, east of the SRAMs
+     - lclk, lrst_n, link_clean, then link_req_*, link_cmp_*
+     - M3, M5
+     - 85
+   * - top face
+     - VDD, VSS
+     - M9 straps
+     - 2
+
+clk sits at x = 501.648 um on the north edge and lclk at x = 593.505 um on the south edge
+(``build/wdb_top/final.odb``). The bank, for a chip that places it on its own, has its signal
+pins on the north (611 on M3 and 611 on M5) and south edges (332 and 332), clk on M5 at
+x = 56.124 um, and VDD and VSS as M6 straps across its whole width.
+
+Clocks
+------
+
+clk and lclk are asynchronous to each other. Each enters at its pin and reaches its registers
+through the block's own tree. The insertion delay below is the mean clock arrival at the
+block's registers, which is also the reference of the port budgets.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 12 20 12 12 12 20
+
+   * - clock
+     - period
+     - pin
+     - mean arrival SS
+     - TT
+     - FF
+     - source
+   * - clk
+     - 952 ps
+     - north, M7
+     - 498.8 ps
+     - 385.5 ps
+     - 321.3 ps
+     - ``top_v4``, ``clock_arrival_clk_func_*``
+   * - lclk
+     - 1000 ps
+     - south, M3
+     - 228.2 ps
+     - 172.4 ps
+     - 140.9 ps
+     - ``top_v4``, ``clock_arrival_lclk_func_*``
+   * - bank clk
+     - 952 ps
+     - north, M5
+     - 193.1 ps
+     - 139.6 ps
+     - 110.3 ps
+     - ``bank_signoff_1``, ``clock_arrival_clk_func_*``
+
+The timing models give the tree's spread as the clock pin's ``max_clock_tree_path`` and
+``min_clock_tree_path`` tables. At SS, clk spans 534 to 621 ps late and 302 to 367 ps early
+across the input slews (``wdb_top_ss.lib``). In scan shift both clocks run at 10 ns with scan_en at 1.
 
 Port timing
-===========
+-----------
 
-All host and link ports are registered at the pins inside the block. The
-block's budgets assume the neighbours use 380 ps (host side, clk) and 450 ps
-(link side, lclk) of each cycle outside it, counted from the mean clock
-arrival at the block's port registers. host_fwd and host_wack have no ready,
-so the home agent must take one of each every cycle.
+Every host and link port is a flop inside the block. The budgets give the neighbours a share of
+each cycle outside the block, counted from the mean clock arrival at the block's registers.
+host_fwd and host_wack have no ready, so the home agent must take one of each every cycle.
+
+.. list-table:: Port budgets outside the block (from ``constraints/wdb_top.*.sdc``)
+   :header-rows: 1
+   :widths: 30 14 18 18 20
+
+   * - ports
+     - clock
+     - functional
+     - shift
+     - hold (-min)
+   * - host_* inputs and outputs
+     - clk
+     - 380 ps
+     - 380 ps
+     - 0 ps
+   * - link_* inputs and outputs
+     - lclk
+     - 450 ps
+     - 450 ps
+     - 0 ps
+   * - scan_in, scan_out [34:0]
+     - clk
+     - 100 ps
+     - 2000 ps
+     - 0 ps
+   * - scan_in, scan_out [35]
+     - lclk
+     - 100 ps
+     - 2000 ps
+     - 0 ps
+   * - rst_n, lrst_n
+     - asynchronous
+     - 952 ps to the synchronizers
+     - 10 ns
+     - none
+
+The neighbours are taken to drive every input with a BUFx2 (clk and lclk with a BUFx4) and to
+load every output with 10 fF.
+
+The hand-off SDC of each mode and corner holds these budgets as plain delays from the clock
+edge at the pin. The project's SDC counts them from one register near the mean arrival, and the
+timer reads that register's late arrival for input setup and output hold and its early arrival
+for input hold and output setup. The hand-off SDC adds those arrivals in, and its header names
+the register and its arrivals. For example, at SS the reference on clk arrives at 459.0 ps
+(early) to 532.5 ps (late), so host_wr_valid gets an input delay of 380 + 532.5 = 912.5 ps for
+setup and 459.0 ps for hold, and host_wr_ready an output delay of 380 - 459.0 = -79.0 ps for
+setup and -532.5 ps for hold (``wdb_top_func_ss.sdc``).
+
+Each hand-off SDC is read again in a fresh session with only the libraries, the hand-off netlist
+and SPEF, and must read without a message and give the port slacks of the project's SDC
+(``build/handoff/LEVEL/checks/``). Inputs agree within 0.01 ps. Outputs read worse, because the
+timer's credit for the clock path that an output register shares with the reference register
+is gone. The largest difference is 41.1 ps, on output hold at the top at SS (+23.8 ps against
++65.0 ps, ``checks/sdc_func_ss.txt``), and the only slack that turns negative is output hold at
+the top at FF (-3.6 ps against +22.8 ps, ``checks/sdc_func_ff.txt``). The sign-off figure stands, and the hand-off SDC errs on the
+block's side.
+
+Resets
+------
+
+rst_n (core) and lrst_n (link) are asynchronous, active low, and synchronized inside the block.
+Each must be held low for at least 16 lclk cycles (16 ns), alone or, when both are asserted
+together, for their overlap, with both clocks running. The first reset after power-up must be a
+joint one. The derivation is in Aktobe-WDB plan, section Reset lengths, and the behaviour of
+each port during each reset is in Aktobe-WDB interface, section Resets.
+
+The link layer drives link_clean, a level on lclk. After any reset of the block the drain grants
+nothing until link_clean has been seen high, so the link layer must raise it only when it holds
+no RwD of this port that has neither completed nor been discarded, and no completion of one is
+still to come. A link layer that raises it early can let an RwD from before the reset land after
+a newer RwD of the same line.
 
 Scan
-====
+----
 
-The block has 36 chains, all at its north edge: bank b owns scan_in and
-scan_out bits 4b to 4b+3, and bits 32 to 35 are the top's own chains (32 to 34
-on clk, 35 on lclk). Chains invert, since the kit's scan flop has only an
-inverted output. scan_en selects shift and also opens every clock gate.
+The block has 36 chains, all with their ports in the middle of the north edge. Bank b owns bits
+4b to 4b+3, and at the top each of these chains passes exactly one bank's chain. Bits 32 to 34
+are the top's own chains on clk and bit 35 its chain on lclk. The chains invert at every flop,
+since the kit's scan flop has only an inverted output. scan_en selects shift and also opens
+every clock gate.
+
+.. list-table:: Scan chains (``wdb_top_chains.txt``, ``wdb_bank_chains.txt``)
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - chains
+     - clock
+     - flops
+     - first and last flop
+   * - 0 to 31 (4 a bank)
+     - clk
+     - 1,452 to 1,454
+     - bank chain 0 starts at ``u_drain.drn_data[0]``, the others as the file lists
+   * - 32, 33
+     - clk
+     - 1,784 each
+     - ``u_rwd_fifo.capture_*`` to ``u_host_input.write_*``
+   * - 34
+     - clk
+     - 1,783
+     - ``u_cmp_fifo.u_sync_write.q[3]`` to ``u_host_input.read_skid[60]``
+   * - 35
+     - lclk
+     - 1,064
+     - ``u_rwd_fifo.link_rwd_data[78]`` to ``u_req_fifo.link_req_tag[2]``
+
+Each chain's full order stands in the chains file of its level, from scan_in to scan_out.
 
 Power
 =====
 
-The block's supply is a dense M8 and M9 mesh. The chip feeds the M9 straps at
-its bumps, 16 um pads 50 um apart on each rail, and the block's static drop
-is held to 2.0% at the top level and 0.5% in each bank, which together use
-the 2.5% that the chip allows each rail. M8 and M9 carry power only. The
-block's signals use M1 to M7, and every fourth M7 track over the block is
-left empty for the chip's own routes.
+The block's supply is a dense M8 and M9 mesh, and its supply pins are the M9 straps (2 um wide,
+VDD and VSS alternating every 4 um). The chip feeds them from bumps of 16 um, 50 um apart on each
+rail, with the VDD and VSS columns interleaved. The drop figures assume three feed points on
+each M9 strap of the bump's own net under each bump, 6 um apart, as ``signoff/wdb_top.toml``
+lists them under ``[power]``. The top's static drop is held to 2.0% and each bank's to 0.5%,
+which together use the 2.5% that the chip allows each rail.
+
+.. list-table:: Static drop
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - level
+     - limit
+     - measured
+     - run
+   * - wdb_top, VDD and VSS
+     - 2.0%
+     - 1.74% and 2.17%
+     - ``top_v4``
+   * - wdb_bank
+     - 0.5%
+     - 0.28%
+     - ``bank_ir_1``
+
+M8 and M9 carry power only.
+
+Routing over the block
+======================
+
+The block's signals use M1 to M7. Every fourth M7 track over the top is left empty for the
+chip's own routes, and every eighth M6 track over each bank (``build/rules/rules.tcl``, derived
+from the kit's technology LEF and track script). The M7 tracks have a pitch of 0.064 um with
+the first at x = 0.016 um, so the reserved ones stand at x = 0.016 + 0.256k um. The bank's
+reserved M6 tracks stand at y = 0.016 + 0.512k um. The LEF leaves each reserved track open over
+the block's whole length, 0.096 um wide, which is the gap between the wires of the neighbouring
+tracks. On the final top 3,917 of 3,919 reserved M7 tracks are open. The other two lie too
+near the die edge for the full opening (``build/handoff/wdb_top/logs/lef.log``). The bank's LEF opens 161 of 162.
+
+Manufacturability rules
+=======================
+
+The project checks three rules on every routed level. The chip can check the same rules on its
+own layout around the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - rule
+     - what must hold
+   * - clock layers
+     - A clock net between the root and the last buffer stage's inputs routes on M5-M6 in a
+       partition and on M6-M7 at the top. Other layers are allowed only within 2 um of the
+       net's own pins.
+   * - padding
+     - Every core cell with six or more signal pins keeps at least one free site on each side.
+       Fill and decap cells do not count.
+   * - reserved tracks
+     - No wire, via or supply strap touches the centre line of a reserved track.
+
+The check runs on any DEF or database of either level with one command:
+
+.. code-block:: sh
+
+   make rules-check DEF=build/wdb_top/final.def
+   make rules-check DEF=chip.def ROLE=top MACRO_LEFS='fakeregfile_64x64.lef wdb_bank.lef wdb_top.lef'
+
+A DEF whose design is ``wdb_bank`` is judged as a partition and any other as a top. ``ROLE``
+overrides that, and a database (``.odb``) needs it. ``CLOCK_PORTS`` names the clock roots to
+trace (``clk`` in a partition, ``clk lclk`` at the top), and ``MACRO_LEFS`` the LEFs of the
+macros that the DEF places. The report is written to ``build/rules/check_NAME.txt`` (or
+``RULES_REPORT``) and printed, one line each, as below. The command exits with 1 if any
+exception is found, and also when the check cannot finish.
+
+.. code-block:: text
+
+   note: clock layers M6-M7: 158 clock nets above the last buffer stage, 156 of them routed
+   note: padding: 2201 padded cells placed
+   note: reserved tracks: every 4 M7 track, 50445 M7 shapes checked
+   exception: clock_layer NET LAYER (X0 Y0) (X1 Y1)
+   exception: padding INSTANCE west|east NEIGHBOUR
+   exception: reserved_track NET LAYER (X0 Y0) (X1 Y1)
+   exceptions: 0
+
+Coordinates are in database units (1 nm). The notes above are from the final top, on which the
+check found no exception. The final bank gave none either (150 clock nets, 5,137 padded cells,
+7,053 M6 shapes). ``make rules-check-test`` runs the command on a small bad layout of each role
+(``tests/cases/rules_bad.def``, ``tests/cases/rules_bad_top.def``) and passes only if it fails
+on both with every kind of exception.
+
+Estimates
+=========
+
+The SRAM has a typical Liberty view only, which serves every corner under a 10% derate. Every
+timing figure through an SRAM is therefore an estimate. That covers the bank's read path and the
+minimum periods of its models (915 ps at SS), the top's FIFO paths and the minimum periods of
+its models (925 ps on clk at SS, ``logs/lib_func_ss.log``). In each bank the SRAMs draw 74.8 of
+its 82.1 mW (``bank_signoff_1``, ``macro_power_mw``), and the top's 791.1 mW counts the eight
+banks at that figure (``top_v4``), so power and the drop figures that follow from it are
+estimates too.
