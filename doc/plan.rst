@@ -841,6 +841,33 @@ and no port may accept a transfer while the logic behind it is in reset.
 After each reset a bank must take ENTRIES writes of new lines with no
 completion returned, and no more.
 
+Two checks of the top bench are bound inside the design and follow every run
+made with ``make bench-top``. They stay out of the sign-off bench, which may
+not reach inside the design.
+
+.. list-table:: Checks bound inside the top
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - what fails it
+   * - return rule (``tb/wdb_return_rule.sv``)
+     - at the pins of any of ``u_bank0`` to ``u_bank7``, once the bank is out
+       of reset, a field of the result, forward, drain or release return that
+       is not 0 while its valid is low
+   * - return probe (``tb/wdb_return_probe.sv``)
+     - a forward at a bank's pins that is not on host_fwd at the next edge
+       with the same data and poison, a drain whose tag never leaves as an
+       RwD, a miss or a released hold whose line never leaves as a Req, and
+       two banks driving one return in the same cycle
+
+The bank bench checks the same return rule at its DUT's outputs in every
+run. Without the probe a lost return would show only when a run settles at
+its end, as a line never sent (drain) or a read left open (forward, miss or
+hold result, release), and the probe names the return and the bank at the
+edge where it was lost. A RES_FWD result is not
+followed, because the hold table frees such a slot on the forward itself.
+
 Review cases
 ------------
 
