@@ -192,6 +192,7 @@ FLAT_BANK_RUN ?= $(BUILD)/signoff/wdb_bank
 FLAT_TOP_RUN ?= $(BUILD)/signoff/wdb_top
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
+FLAT_PORTS := host_* link_*
 kit_corner_libs = $(foreach vt,LVT SLVT,$(wildcard $(KIT_LIB)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) $(SRAM_LIB)
 
 flat_timing = FLAT_LIBS='$(call kit_corner_libs,$(2))' FLAT_MODE=$(1) FLAT_CORNER=$(2) \
@@ -207,6 +208,7 @@ flat-timing:
 	  FLAT_NETLISTS='$(FLAT_BANK_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/final.v' FLAT_TOP=wdb_top \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(corner).spef FLAT_BLOCK=wdb_bank \
 	  FLAT_BLOCK_SPEF=$(FLAT_BANK_RUN)/parasitics/$(corner).spef FLAT_SDC=constraints/wdb_top.$(mode).sdc \
+	  FLAT_PORTS='$(FLAT_PORTS)' \
 	  $(call flat_timing,$(mode),$(corner),$(mode)_$(corner)) || failed=1; \
 	  cat $(FLAT_DIR)/$(mode)_$(corner).txt 2>/dev/null || { echo "FAIL $(mode) $(corner): no result"; failed=1; };)) \
 	exit $$failed
@@ -215,7 +217,7 @@ flat-timing-test: $(SCAN_DIR)/wdb_bank.v
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/tight.txt
 	@if FLAT_NETLISTS=$< FLAT_TOP=wdb_bank FLAT_TOP_SPEF= FLAT_BLOCK= FLAT_BLOCK_SPEF= \
-	  FLAT_SDC=tests/cases/flat_timing_tight.sdc $(call flat_timing,func,SS,tight); then \
+	  FLAT_PORTS= FLAT_SDC=tests/cases/flat_timing_tight.sdc $(call flat_timing,func,SS,tight); then \
 	  echo "flat-timing-test: the run passed a clock of 300 ps"; exit 1; fi
 	@grep -q '^FAIL func SS: setup -' $(FLAT_DIR)/tight.txt || { echo "flat-timing-test: no negative setup slack reported"; exit 1; }
 	@cat $(FLAT_DIR)/tight.txt
