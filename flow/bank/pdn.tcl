@@ -65,4 +65,7 @@ add_pdn_connect -grid sram -layers {M5 M6} -cut_pitch {0.072 0.08}
 # grid is left untrimmed.
 pdngen -skip_trim
 
+source flow/bar_vias.tcl
+replace_bar_vias [ord::get_db_block]
+
 write_db $::env(FLOW_OUTPUT)
