@@ -30,6 +30,14 @@ foreach corner $corners {
   report_checks -path_delay max -scenes $corner -format end -group_path_count 10 > $results/final_setup_$corner.txt
   report_checks -path_delay min -scenes $corner -format end -group_path_count 10 > $results/final_hold_$corner.txt
 }
+
+# every endpoint's worst path, with its startpoint, for comparison with sign-off
+foreach corner $corners {
+  report_checks -path_delay max -scenes $corner -format summary -group_path_count 1000000 -endpoint_path_count 1 \
+    > $results/final_ends_setup_$corner.txt
+  report_checks -path_delay min -scenes $corner -format summary -group_path_count 1000000 -endpoint_path_count 1 \
+    > $results/final_ends_hold_$corner.txt
+}
 report_worst_slack -max > $results/final_wns.txt
 report_tns > $results/final_tns.txt
 report_worst_slack -min > $results/final_whs.txt
