@@ -16,6 +16,7 @@ include tb/bank.mk
 include model/model.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include scripts/gap.mk
 
 .PHONY: all
 all: flow-all
