@@ -8,6 +8,7 @@ EQCHECK_TOOL ?= eqcheck
 SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 PNR = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 SIM4 = $(SIM4_TOOL) sim
+SIM4_GATES = $(SIM4) -nospecify --timescale 1ns/10ps --threads $(THREADS) --build-threads $(THREADS)
 EQCHECK = $(EQCHECK_TOOL) --config
 
 # Synthesis of one level into $(BUILD)/LEVEL/1_synth.v. The level sets LEVEL_TOP, LEVEL_RTL,
