@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Wrappers that give the kit's RVT cell models the names of the LVT and SLVT cells in a netlist."""
+"""Wrappers that give the kit's RVT cell models the names of the LVT and SLVT cells in netlists."""
 
 import argparse
 import re
@@ -29,14 +29,17 @@ def kit_modules(paths):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlist")
     parser.add_argument("models", nargs="+")
+    parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--clock-to-q", default="0.05", help="register output delay in ns")
     options = parser.parse_args()
 
-    with open(options.netlist) as handle:
-        cells = sorted(set(CELL.findall(handle.read())))
+    cells = set()
+    for netlist in options.netlist:
+        with open(netlist) as handle:
+            cells.update(CELL.findall(handle.read()))
+    cells = sorted(cells)
     modules = kit_modules(options.models)
 
     # Registers get a small output delay. Without it, in a simulation with no cell delays, a

@@ -114,47 +114,61 @@ slvt-test:
 	@echo "slvt-test: the check failed the bad layout"
 
 # scan shift
-# The bank's netlist is written from its placed database and shifted through every chain with
-# the kit's RVT cell models, under the names of the LVT and SLVT cells it uses.
+# Every chain of the top, the banks' own included, is traced through the final netlists of both
+# levels and shifted from the top's ports at gate level, with the kit's RVT cell models under the
+# names of the LVT and SLVT cells used. The netlists are the sign-off runs' copies, which leave
+# out the fill and tap cells.
 SCAN_DIR := $(BUILD)/checks/scan
-VERILATOR ?= verilator
+SCAN_BANK_NETLIST ?= $(BUILD)/signoff/wdb_bank/layout/final.v
+SCAN_TOP_NETLIST ?= $(BUILD)/signoff/wdb_top/layout/final.v
+SCAN_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS) $(SRAM_LEF)
 KIT_MODELS := $(wildcard $(FLOW_PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v) $(FLOW_PLATFORM)/verilog/stdcell/empty.v
-SCAN_SIM_FLAGS := --binary --timing --timescale 1ns/10ps -Wno-fatal -Wno-lint -Wno-style \
-  --x-initial unique --x-assign unique --top-module scan_shift_tb
-scan_chain_args = $$(awk '{printf "+length%d=%d +invert%d=%d ", $$1, $$2, $$1, $$3}' $(SCAN_DIR)/wdb_bank_chains.txt)
 
-SCAN_INPUT ?= $(BUILD)/wdb_bank/5_place.odb
-
-$(SCAN_DIR)/wdb_bank.v: $(SCAN_INPUT) scripts/scan_netlist.tcl scripts/scan_trace.tcl
+$(SCAN_DIR)/chains.txt: $(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST) scripts/scan_chains.tcl scripts/scan_trace.tcl
 	@mkdir -p $(@D)
-	FLOW_INPUT=$< SCAN_NETLIST=$@.part SCAN_CHAINS=$(SCAN_DIR)/wdb_bank_chains.txt \
-	  $(PNR) -log $(SCAN_DIR)/netlist.log scripts/scan_netlist.tcl > /dev/null
+	SCAN_LEFS='$(SCAN_LEFS)' SCAN_NETLISTS='$(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST)' SCAN_TOP=wdb_top \
+	  SCAN_CHAINS=$@.part $(PNR) -log $(SCAN_DIR)/chains.log scripts/scan_chains.tcl > /dev/null
 	mv $@.part $@
 
-$(SCAN_DIR)/wdb_bank_broken.v: $(SCAN_DIR)/wdb_bank.v scripts/swap_scan_pins.py
+$(SCAN_DIR)/cells.v: $(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST) scripts/cell_models.py
+	@mkdir -p $(@D)
+	scripts/cell_models.py $(KIT_MODELS) --netlist $(SCAN_BANK_NETLIST) --netlist $(SCAN_TOP_NETLIST) --output $@
+
+$(SCAN_DIR)/wdb_bank_broken.v: $(SCAN_BANK_NETLIST) scripts/swap_scan_pins.py
+	@mkdir -p $(@D)
 	scripts/swap_scan_pins.py $< --output $@
 
-$(SCAN_DIR)/cells.v: $(SCAN_DIR)/wdb_bank.v scripts/cell_models.py
-	scripts/cell_models.py $< $(KIT_MODELS) --output $@
+$(SCAN_DIR)/wdb_top_broken.v: $(SCAN_TOP_NETLIST) scripts/swap_scan_pins.py
+	@mkdir -p $(@D)
+	scripts/swap_scan_pins.py $< --output $@
 
-$(SCAN_DIR)/obj_%/Vscan_shift_tb: $(SCAN_DIR)/%.v $(SCAN_DIR)/cells.v tests/scan_shift_tb.sv sim/fakeregfile_64x64.v
-	$(VERILATOR) $(SCAN_SIM_FLAGS) -j $(THREADS) --Mdir $(@D) tests/scan_shift_tb.sv $< $(SCAN_DIR)/cells.v \
-	  sim/fakeregfile_64x64.v $(KIT_MODELS) > $(SCAN_DIR)/build_$*.log 2>&1 || { grep -m 10 '%Error' $(SCAN_DIR)/build_$*.log; exit 1; }
+# One shift of every chain: $(1) the top's and the bank's netlists, $(2) the log.
+scan_shift = $(SIM4_GATES) --top scan_shift_tb -GCHAINS=$$(wc -l < $(SCAN_DIR)/chains.txt) tests/scan_shift_tb.sv \
+  $(1) $(SCAN_DIR)/cells.v sim/fakeregfile_64x64.v $(KIT_MODELS) +seed=1 \
+  $$(awk '{printf "+length%d=%d +invert%d=%d +clock%d=%s ", $$1, $$2, $$1, $$3, $$1, $$4}' $(SCAN_DIR)/chains.txt) \
+  > $(2) 2>&1
 
 .PHONY: scan-shift scan-shift-test
-scan-shift: $(SCAN_DIR)/obj_wdb_bank/Vscan_shift_tb
-	$< +verilator+rand+reset+2 +seed=1 $(scan_chain_args) > $(SCAN_DIR)/shift.log 2>&1 || true
+scan-shift: $(SCAN_DIR)/chains.txt $(SCAN_DIR)/cells.v
+	$(call scan_shift,$(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST),$(SCAN_DIR)/shift.log) || true
 	@grep '^chain' $(SCAN_DIR)/shift.log
-	@grep -q '^SCAN PASS' $(SCAN_DIR)/shift.log || { grep -m 5 'SCAN FAIL' $(SCAN_DIR)/shift.log; exit 1; }
+	@grep -q '^SCAN PASS' $(SCAN_DIR)/shift.log || { grep -m 5 'SCAN FAIL\|rror' $(SCAN_DIR)/shift.log; exit 1; }
 	@echo "scan-shift: every chain shifts its pattern through"
 
-# The same shift must fail on a netlist with the SI pins of two flops swapped.
-scan-shift-test: $(SCAN_DIR)/obj_wdb_bank_broken/Vscan_shift_tb
-	@if $< +verilator+rand+reset+2 +seed=1 $(scan_chain_args) > $(SCAN_DIR)/shift_broken.log 2>&1; then \
-	  echo "scan-shift-test: the shift passed a broken chain"; exit 1; fi
-	@grep '^chain' $(SCAN_DIR)/shift_broken.log
-	@grep -q 'SCAN FAIL' $(SCAN_DIR)/shift_broken.log || { echo "scan-shift-test: no mismatch reported"; exit 1; }
-	@echo "scan-shift-test: the broken chain was found"
+# The same shift must fail with the SI pins of two flops swapped, once in the bank (so in all
+# eight instances) and once in the top.
+scan-shift-test: $(SCAN_DIR)/chains.txt $(SCAN_DIR)/cells.v $(SCAN_DIR)/wdb_bank_broken.v $(SCAN_DIR)/wdb_top_broken.v
+	@for level in bank top; do \
+	  if [ $$level = bank ]; then netlists="$(SCAN_TOP_NETLIST) $(SCAN_DIR)/wdb_bank_broken.v"; \
+	  else netlists="$(SCAN_DIR)/wdb_top_broken.v $(SCAN_BANK_NETLIST)"; fi; \
+	  if $(call scan_shift,$$netlists,$(SCAN_DIR)/shift_broken_$$level.log); then \
+	    echo "scan-shift-test: the shift passed a broken chain in the $$level"; exit 1; fi; \
+	  grep -q 'came out as' $(SCAN_DIR)/shift_broken_$$level.log || \
+	    { echo "scan-shift-test: no mismatch reported with a broken $$level"; exit 1; }; \
+	  grep -h 'SCAN FAIL' $(SCAN_DIR)/shift_broken_$$level.log; \
+	  grep '^chain .* [1-9][0-9]* mismatches' $(SCAN_DIR)/shift_broken_$$level.log; \
+	done
+	@echo "scan-shift-test: the broken chains were found in the bank and in the top"
 
 # outputs after reset
 # A short four-state run of the top RTL from power-up, in which no valid or ready output may be
@@ -213,7 +227,7 @@ flat-timing:
 	  cat $(FLAT_DIR)/$(mode)_$(corner).txt 2>/dev/null || { echo "FAIL $(mode) $(corner): no result"; failed=1; };)) \
 	exit $$failed
 
-flat-timing-test: $(SCAN_DIR)/wdb_bank.v
+flat-timing-test: $(FLAT_BANK_RUN)/layout/final.v
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/tight.txt
 	@if FLAT_NETLISTS=$< FLAT_TOP=wdb_bank FLAT_TOP_SPEF= FLAT_BLOCK= FLAT_BLOCK_SPEF= \

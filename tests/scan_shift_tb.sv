@@ -1,64 +1,53 @@
-// Scan shift through every chain of the bank's gate-level netlist
+// Scan shift through every chain of the top's gate-level netlist, the banks' chains included
 module scan_shift_tb;
 
-  localparam int CHAINS = 4;
+  parameter int CHAINS = 36;
   localparam int EXTRA = 256;
   localparam int HALF_PERIOD_NS = 5;
+  localparam int LINK_OFFSET_NS = 3;
 
   logic clk = 1'b0;
-  logic scan_en = 1'b1;
+  logic lclk = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
-  wdb_bank u_bank (
+  wdb_top u_top (
     .clk(clk),
     .rst_n(1'b1),
-    .scan_en(scan_en),
+    .lclk(lclk),
+    .lrst_n(1'b1),
+    .scan_en(1'b1),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
+  // Both clocks run at the shift period, lclk a few ns behind clk, so that no chain depends on
+  // the two being in step.
   always #HALF_PERIOD_NS clk = ~clk;
+  initial begin
+    #LINK_OFFSET_NS;
+    forever #HALF_PERIOD_NS lclk = ~lclk;
+  end
 
   int length [CHAINS];
   bit invert [CHAINS];
+  bit on_link [CHAINS];
   bit applied [CHAINS][$];
   int checked [CHAINS];
   int mismatches [CHAINS];
+  int cycles;
 
-  initial begin
-    int cycles;
-    int failures;
-    int seed;
-    string name;
-
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    void'($urandom(seed));
-
-    // chain lengths and polarity
-    cycles = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      name = $sformatf("length%0d=%%d", chain);
-      if (!$value$plusargs(name, length[chain])) begin
-        $fatal(1, "no length for chain %0d", chain);
-      end
-      name = $sformatf("invert%0d=%%d", chain);
-      if (!$value$plusargs(name, invert[chain])) begin
-        $fatal(1, "no polarity for chain %0d", chain);
-      end
-      if (length[chain] + EXTRA > cycles) begin
-        cycles = length[chain] + EXTRA;
-      end
-    end
-
-    // shift
-    // A bit applied before edge k leaves the chain before edge k + length, so each output is
-    // read just before the next bit goes in.
+  // A bit applied before edge k leaves the chain before edge k + length, so each output is read
+  // just before the next bit goes in.
+  task automatic shift(input bit link_domain);
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      @(negedge clk);
+      if (link_domain) begin
+        @(negedge lclk);
+      end else begin
+        @(negedge clk);
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
+        if (on_link[chain] != link_domain) continue;
         if (cycle >= length[chain]) begin
           checked[chain]++;
           if (scan_out[chain] !== (applied[chain][cycle - length[chain]] ^ invert[chain])) begin
@@ -72,6 +61,47 @@ module scan_shift_tb;
         scan_in[chain] = applied[chain][cycle];
       end
     end
+  endtask
+
+  initial begin
+    int failures;
+    int seed;
+    string name;
+    string clock;
+
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+
+    // chain lengths, polarity and clocks
+    cycles = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      name = $sformatf("length%0d=%%d", chain);
+      if (!$value$plusargs(name, length[chain])) begin
+        $fatal(1, "no length for chain %0d", chain);
+      end
+      name = $sformatf("invert%0d=%%d", chain);
+      if (!$value$plusargs(name, invert[chain])) begin
+        $fatal(1, "no polarity for chain %0d", chain);
+      end
+      name = $sformatf("clock%0d=%%s", chain);
+      if (!$value$plusargs(name, clock)) begin
+        $fatal(1, "no clock for chain %0d", chain);
+      end
+      if (clock != "clk" && clock != "lclk") begin
+        $fatal(1, "chain %0d on unknown clock %s", chain, clock);
+      end
+      on_link[chain] = clock == "lclk";
+      if (length[chain] + EXTRA > cycles) begin
+        cycles = length[chain] + EXTRA;
+      end
+    end
+
+    fork
+      shift(1'b0);
+      shift(1'b1);
+    join
 
     // result
     failures = 0;
