@@ -10,6 +10,7 @@ proc replace_bar_vias {block} {
   set m4 [[ord::get_db_tech] findLayer M4]
   set unit [$m4 getWidth]
   set replacements {}
+  set offsets {}
   foreach via [$block getVias] {
     if {[[$via getBottomLayer] getName] ne "M4"} continue
     set cuts {}
@@ -40,14 +41,18 @@ proc replace_bar_vias {block} {
     set margin [expr {min([$top yMax] - $rows_high, $rows_low - [$top yMin])}]
     set columns [lsort -unique -integer -stride 2 [concat {*}[lmap cut $cuts {list [$cut xMin] [$cut xMax]}]]]
 
+    # The new via is drawn about its cut row and placed that much higher, since sign-off
+    # found the cuts of an off-centre via missing from the GDS.
     set new [odb::dbVia_create $block "[$via getName]_bar"]
-    odb::dbBox_create $new $m4 [$enclosure xMin] $new_bottom [$enclosure xMax] $new_top
-    odb::dbBox_create $new [$top getTechLayer] [$top xMin] [expr {$cut_low - $margin}] \
-      [$top xMax] [expr {$cut_high + $margin}]
+    odb::dbBox_create $new $m4 [$enclosure xMin] [expr {$new_bottom - $middle}] \
+      [$enclosure xMax] [expr {$new_top - $middle}]
+    odb::dbBox_create $new [$top getTechLayer] [$top xMin] [expr {$cut_low - $margin - $middle}] \
+      [$top xMax] [expr {$cut_high + $margin - $middle}]
     set cut_layer [[lindex $cuts 0] getTechLayer]
     foreach {left right} $columns {
-      odb::dbBox_create $new $cut_layer $left $cut_low $right $cut_high
+      odb::dbBox_create $new $cut_layer $left [expr {$cut_low - $middle}] $right [expr {$cut_high - $middle}]
     }
+    dict set offsets [$via getName] $middle
     dict set replacements [$via getName] $new
   }
 
@@ -63,6 +68,7 @@ proc replace_bar_vias {block} {
         lassign [$box getViaXY] x y
         set shape [$box getWireShapeType]
         odb::dbSBox_destroy $box
+        set y [expr {$y + [dict get $offsets [$via getName]]}]
         odb::dbSBox_create $swire [dict get $replacements [$via getName]] $x $y $shape
         incr count
       }
