@@ -23,3 +23,5 @@ top_margin_2,wdb_top,final,10.0,0,10.5,,0,,hold margin 10 ps and end banks fed f
 top_v1,wdb_top,final,-2.2,,9.5,,0,,clk on an M7 pin and lclk port buffer; new power grid; two repeaters on each merge link; rules check 0 exceptions
 top_v3,wdb_top,final,25.2,0,12.3,,0,90603,one repeater on each 125 um merge link; sign-off setup -17.4 ps (20 endpoints) hold +11.7 ps at FF port skew 36.7 ps; whole sign-off run
 top_v4,wdb_top,final,26.7,0,10.3,,0,91463,bank view at the cells' 5% derate; scan_en setup paths false in the layout flow only; sign-off setup -2.0 ps (1 endpoint) hold +9.7 ps; whole sign-off run
+top_slew_0,wdb_top,eco,-4.6,,-4.1,,6022,,repeaters every 50 um on trunks and 65 um on links; 18803 long nets over 35 ps at the ECO; mending them there left 6022 router violations and the final extraction stopped on 1967 shorts
+top_slew_1,wdb_top,final,-39.5,-1294,9.4,,0,96281,repeaters every 45 um on trunks and links kept from repair; 6276 of 39362 long nets over 35 ps; sign-off setup -46.1 ps (104 endpoints) hold +5.1 ps; gap on the chains under 7 ps (was 24 to 29)
