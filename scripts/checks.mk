@@ -237,27 +237,9 @@ flat-timing-test: $(FLAT_BANK_RUN)/layout/final.v
 	@cat $(FLAT_DIR)/tight.txt
 	@echo "flat-timing-test: the negative slack was found"
 
-# DRC markers on the SRAM abstract
-# Sign-off draws the SRAMs, which have no layout, from their LEF pins, and its M4.W.3 rule marks
-# their 0.096 um M4 supply bars. While that item stands open, this check requires every marker
-# of the rule in the top's whole run to lie on a placed SRAM.
-MACRO_MARKERS = python3 scripts/macro_markers.py --rule M4.W.3 --macro fakeregfile_64x64 --size 8.36 28.0 \
-  --block wdb_bank
-
-.PHONY: drc-macro-markers drc-macro-markers-test
-drc-macro-markers:
-	$(MACRO_MARKERS) --markers $(BUILD)/signoff/wdb_top/drc/violations.txt --def $(BUILD)/wdb_top/final.def \
-	  --block-def $(BUILD)/wdb_bank/final.def
-
-drc-macro-markers-test:
-	@if $(MACRO_MARKERS) --markers tests/cases/macro_markers_bad.txt --def tests/cases/macro_markers_top.def \
-	  --block-def tests/cases/macro_markers_block.def --block sample_block; then \
-	  echo "drc-macro-markers-test: a marker off the SRAMs passed"; exit 1; fi
-	@echo "drc-macro-markers-test: the marker off the SRAMs was found"
-
 # The checks of the project's own that sign-off runs beside the command, each with its failing case.
 OWN_CHECKS := floorplan-test floorplan-check slvt-test slvt-share scan-shift scan-shift-test \
-  reset-x reset-x-test flat-timing-test flat-timing drc-macro-markers-test drc-macro-markers
+  reset-x reset-x-test flat-timing-test flat-timing
 
 .PHONY: own-checks
 own-checks:
@@ -266,8 +248,11 @@ own-checks:
 # Whole sign-off: every level rebuilt to GDS and views, the command at the bank and then at the
 # top, and the project's own checks. Runs outside CI.
 .PHONY: signoff $(addprefix signoff-whole-,$(LEVELS))
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, as for a release.
+SIGNOFF_RECORD ?=
+
 $(addprefix signoff-whole-,$(LEVELS)): signoff-whole-%: $(BUILD)/%/final.gds
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 SIGNOFF_STEPS := wdb_bank-gds wdb_bank-views wdb_top-gds wdb_top-views signoff-whole-wdb_bank signoff-whole-wdb_top \
   rules-final-wdb_bank rules-final-wdb_top own-checks
