@@ -25,3 +25,9 @@ top_v3,wdb_top,final,25.2,0,12.3,,0,90603,one repeater on each 125 um merge link
 top_v4,wdb_top,final,26.7,0,10.3,,0,91463,bank view at the cells' 5% derate; scan_en setup paths false in the layout flow only; sign-off setup -2.0 ps (1 endpoint) hold +9.7 ps; whole sign-off run
 top_slew_0,wdb_top,eco,-4.6,,-4.1,,6022,,repeaters every 50 um on trunks and 65 um on links; 18803 long nets over 35 ps at the ECO; mending them there left 6022 router violations and the final extraction stopped on 1967 shorts
 top_slew_1,wdb_top,final,-39.5,-1294,9.4,,0,96281,repeaters every 45 um on trunks and links kept from repair; 6276 of 39362 long nets over 35 ps; sign-off setup -46.1 ps (104 endpoints) hold +5.1 ps; gap on the chains under 7 ps (was 24 to 29)
+bank_r1,wdb_bank,final,50.6,0.0,7.8,,0,6862,returns zero without valid (about 600 return flops); die sized from 60% grew to 87.75 um and broke the outline goal (10107 um2 against 9548)
+bank_r2,wdb_bank,final,40.4,0.0,8.1,,0,6789,outline fixed at the freeze 115.182 x 82.89 um; 63.5% at floorplan and 72% routed
+top_r1,wdb_top,final,25.5,0.0,10.6,,0,,first top after the return change and without clock delays; read a bank of the grown outline, not judged
+top_r2,wdb_top,final,35.7,0.0,10.1,,0,88593,returns zero without valid; merge stages a plain OR; capture gates enabled ahead; no clock delays; sign-off setup +37.9 ps hold +9.6 ps (r2_slack)
+bank_r3,wdb_bank,final,40.4,0.0,8.1,,0,6789,bar vias on the SRAM supply bars with a 0.072 um M4 enclosure drawn about their cuts; LVS passes; whole sign-off SIGNOFF PASS with --record
+top_r3,wdb_top,final,35.7,0.0,10.1,,0,88593,top_r2 with the bank of bank_r3; drop 1.74% VDD and 1.87% VSS (r3_ir)
