@@ -176,10 +176,12 @@ plan, section Review cases.
      - high
      - Partly fixed in the layout, with no change to the pipeline. The
        broadcast buses get straight repeater trunks and the chain links one
-       repeater each, the return paths' capture registers are clocked about
-       50 ps late and the timing stages read the bank's view of each corner.
-       The write bus now has 130 ps to spare. The drain return from the end
-       bank still misses sign-off by 2.0 ps on one endpoint. A register stage
-       in each half of the chains would close it for good but adds a cycle to
-       every bank's latency and needs this review again before it is built.
-     - runs wdb_top_route (top_groute_1 to top_final_1), wdb_top_closure
+       repeater each, and the timing stages read the bank's view of each
+       corner. The banks' returns are zero without their valid, so the merge
+       stages are a plain OR and the capture gates open ahead of the merged
+       valid, and the late clocks are gone. Every cross-strip class now has
+       at least 37.9 ps of sign-off setup slack. A register stage in each half
+       of the chains was not needed; it would add a cycle to every bank's
+       latency and needs this review again before it is built.
+     - runs wdb_top_route (top_groute_1 to top_final_1), wdb_top_closure,
+       wdb_closure_returns (top_r2, r2_slack)
