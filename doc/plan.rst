@@ -868,6 +868,82 @@ hold result, release), and the probe names the return and the bank at the
 edge where it was lost. A RES_FWD result is not
 followed, because the hold table frees such a slot on the forward itself.
 
+Clock gating checks
+-------------------
+
+Clock gating is a requirement, so the top bench also binds checks into the
+clock gates (``tb/wdb_gate_checks.sv``), and every ``make bench-top`` run
+carries them. Each check reports its first breach with the instance path.
+
+.. list-table:: Clock gate checks
+   :header-rows: 1
+   :widths: 34 66
+
+   * - gates
+     - the stage loads only with
+   * - every ``wdb_clock_gate``
+     - the gated clock rises with clk (it never rises while clk is low)
+   * - ``bank_entry.u_gate_tag``
+     - a write offered to the chosen entry
+   * - ``bank_entry.u_gate_bytes``
+     - a write offered to the chosen entry, or a merge
+   * - ``bank_entry.u_gate_control``, entry FREE or SENT
+     - an allocation load, a write compare hit, a completion, a requeue of a
+       SENT entry or a parity error (an OPEN or CLOSED entry may keep it open)
+   * - ``bank_entry.u_gate_gen``
+     - a grant or gen_clear
+   * - ``bank_drain.u_gate_fields`` and ``u_gate_data``
+     - a drain read at the SRAM, and its data one cycle later
+   * - ``top_host_input.u_write_main_gate``
+     - a free main register and a write from the pins or the skid
+
+Mutant survivors
+----------------
+
+The last sign-off run of the top left six mutants alive. Each is answered by
+a check that kills it or by an equivalence proof, and each change is kept as
+a patch in ``tests/cases`` (``mutant_NUMBER.patch``). Mutants were checked on
+a copy of the RTL with the change applied, against the same copy without it,
+where all twelve top runs pass.
+
+.. list-table:: Top survivors
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - mutant
+     - change
+     - answer
+   * - 19
+     - clock inverted at the CLK pin of the tag gate of
+       ``u_bank3.g_entry[22]``
+     - Killed by the gate phase check. The tag then loads half a cycle early
+       with the value it would load anyway, so no port differs.
+   * - 25, 90
+     - the requeue term of the control gate enable of entry 15 (bank 7 and
+       bank 0) stuck at 1
+     - Killed by the control gate check. The extra loads keep the same values,
+       so no port differs.
+   * - 28
+     - the write mark of ``order_next`` not written
+     - The mark is already 0, since bits of ``order`` above ``order_count``
+       are always 0. The proof on the host input with the steering
+       (``tests/proofs/host_issue_view.sv``) ended with no answer after 13
+       minutes, so 28 stays a survivor, with this argument unproved.
+   * - 99
+     - ``order_count != 0`` stuck at 1 in ``read_is_oldest``
+     - Proved equal from reset on the same view. With the host input alone,
+       whose pops are then free, the proof fails, because only the steering's
+       pops keep the order queue consistent.
+   * - 96
+     - ``cand_entry`` loaded with no candidate found
+     - Proved equal from reset on ``tests/proofs/drain_view.sv``, which shows
+       the drain row only in a cycle that launches a drain read. The row
+       reaches only the SRAM read address, which is read in no other cycle.
+       The same change with ``last_pick`` loaded too is not equal, and the
+       proof finds that.
+
+The proofs run with ``make mutant-proofs``.
+
 Review cases
 ------------
 
