@@ -4,9 +4,9 @@ Aktobe-WDB design review
 
 The plan was reviewed twice by reviewers who had no part in it and worked
 concrete cases through it. Each row below is a fault they could show, and
-each was fixed in the plan before the RTL. Runs marked planned do not exist
-yet. The others exist in the benches and models, and this table does not
-record their results. The stimulus and checks of each test are in Aktobe-WDB
+each was fixed in the plan before the RTL. Every run named below exists. The
+bench and model runs pass. Layout runs give their result where it is not a
+pass. The stimulus and checks of each test are in Aktobe-WDB
 plan, section Review cases.
 
 .. list-table::
@@ -69,7 +69,8 @@ plan, section Review cases.
      - high
      - Either reset empties both sides of each crossing FIFO through a
        handshake, and stale completions fail the state and generation check.
-     - top bench run reset_core (completion crossing sweep)
+     - top bench run reset_core (completion, RwD and Req crossing sweeps,
+       handshake sweep)
    * - R8
      - lrst_n alone drops the misses waiting in the Req FIFO, and the home
        agent waits for them for ever.
@@ -89,7 +90,8 @@ plan, section Review cases.
      - high
      - The bumps are 16 um pads with sources under each, a dense M8 and M9
        mesh, and a split of 0.5% in a bank and 2.0% at the top.
-     - static IR drop in sign-off at bank and top (planned)
+     - static IR drop in sign-off: the bank passes (bank_ir_1, 0.28%), the
+       top is open at 2.17% on VSS (top_v4, listed as pending)
    * - R11
      - An 8-way OR at T2 puts four forward returns and both request buses
        through the cut beside the middle, 2,755 wires against about 2,000
@@ -97,22 +99,23 @@ plan, section Review cases.
      - high
      - The returns are chains with one merge stage beside each bank, kept
        through synthesis and placed by script.
-     - top global route, overflow at the band cuts (planned)
+     - top global route trials top_groute_1 to top_groute_5 (runs table)
    * - R12
      - At 108 x 85 um the bank leaves too little room for its cells at 60%,
        and with hold buffers it starts near 70%.
      - medium
      - The bank is sized from placed cell area, first 115 x 92 um, and
        ENTRIES is set against placed cells.
-     - early sign-off utilization and floorplan check on the first placed bank
-       (planned)
+     - floorplan check and bank sign-off utilization (bank_place_1, bank
+       sign-off)
    * - R13
      - 3.6 um SRAM channels have 175 tracks for 206 nets at the north
        mouth, and hold buffers crowd the same mouths.
      - medium
      - 4.4 um channels, one mask net per byte, and forward data taken north
        over the SRAMs on M5, about 90 nets a mouth.
-     - bank global route, overflow at the channel mouths (planned)
+     - bank global route trial bank_place_1 (2 M5 gcells over) and the bank
+       sign-off routing
    * - S1
      - The link holds RwD A=v0 when a reset of either domain ends. A new
        write A=v1 leaves at once, and the device may apply v1 before v0.
@@ -133,7 +136,8 @@ plan, section Review cases.
      - high
      - The link side stops link_req_valid and keeps its count of taken Reqs
        until the core has captured it and retired those reads.
-     - top bench run reset_link (Req crossing sweep), message model
+     - top bench runs reset_link and generations (Req crossing sweeps),
+       message model
    * - S4
      - The bank fills, the chooser finds nothing and never loads again, so
        the write after a completion takes a stale choice.

@@ -820,10 +820,8 @@ runs are planned.
      - every 50th write repeats a line written 40 writes earlier, with the
        same rate check
    * - top bench, runs reset_core, reset_link and reset_both
-     - each reset alone in mid-traffic with an access in the first cycle
-       after it ends, resets of the minimum length alone and together from a
-       random start state, and reset starts swept over each cycle of an
-       RwD's and a completion's crossing
+     - the reset cases of Aktobe-WDB interface, section Resets, as mapped in
+       the table of reset cases below
    * - top bench, run directed
      - the top cases of the review table below, registers and line closing
    * - four-state simulation, run short of the top bench
@@ -943,6 +941,69 @@ where all twelve top runs pass.
        proof finds that.
 
 The proofs run with ``make mutant-proofs``.
+
+Reset cases
+-----------
+
+Each reset case of Aktobe-WDB interface, section Resets, has a run. The
+minimum length is RESET_CYCLES, 16 lclk cycles. Throughout every run the
+bench also checks that no port accepts a transfer while the logic behind it
+is in reset and that each port is ready again within 40 cycles of its clock.
+
+.. list-table:: Reset cases and runs
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - case
+     - run
+     - how
+   * - rst_n alone in mid-traffic, with an access in the first cycle after
+       it ends
+     - top reset_core, bank reset
+     - Six resets during random traffic. A write and a read are offered
+       through each reset and taken in the first cycle in which the host
+       ports are ready. The bank bench resets eight times in traffic and
+       offers a write, a read and a completion in the first cycle.
+   * - lrst_n alone in mid-traffic, with an access in the first cycle
+     - top reset_link
+     - Four resets during random traffic. The host ports stay open, and the
+       link model keeps its completions through the reset, so link_cmp is
+       offered in the first cycle that link_cmp_ready is high.
+   * - both together in mid-traffic
+     - top reset_both
+     - Four joint resets during random traffic, with the same accesses.
+   * - each reset alone at the minimum length
+     - top reset_core, reset_link
+     - The first and last reset of each traffic phase and every swept reset.
+   * - both together at the minimum length
+     - top reset_both, every top run
+     - Every swept joint reset, and the power-up reset of every run.
+   * - from a random start state
+     - every top and bank run
+     - Each run starts from random register values
+       (``+verilator+rand+reset+2``, seeded by the run). Because the first
+       reset must be a joint one, a reset alone starts from the state that
+       the traffic left. The four-state run starts from unknown values. No
+       run of the simulator starts from random two-state values yet.
+   * - in each cycle of the RwD crossing
+     - top reset_core, reset_link, reset_both
+     - A reset starts 0 to 19 clk cycles after a write is accepted.
+   * - in each cycle of the completion crossing
+     - top reset_core, reset_link, reset_both
+     - A reset starts -3 to 10 lclk cycles around the third of six
+       completions.
+   * - in each cycle of the Req crossing
+     - top reset_core, reset_link, reset_both, generations
+     - A reset starts in 8 half lclk steps after the link takes a Req, and
+       lrst_n in 12 steps of a third of a cycle in run generations.
+   * - in each cycle of the FIFO reset handshake
+     - top reset_core, reset_link, reset_both
+     - A second reset starts 0 to 38 clk cycles, in steps of 2, after the
+       first ends, with writes and reads in flight.
+
+The Req crossing under rst_n and under both resets, and the sweep over the
+handshake, were added with this table. All runs pass on the current RTL. The
+random two-state start in the simulator has no run.
 
 Review cases
 ------------
