@@ -926,12 +926,13 @@ where all twelve top runs pass.
      - The mark is already 0, since bits of ``order`` above ``order_count``
        are always 0. The proof on the host input with the steering
        (``tests/proofs/host_issue_view.sv``) ended with no answer after 13
-       minutes, so 28 stays a survivor, with this argument unproved.
+       minutes, so 28 stays a survivor, with this argument unproved. On the
+       host input alone, whose pops are then free, the proof finds a
+       difference, because only the steering's pops keep the order queue
+       consistent.
    * - 99
      - ``order_count != 0`` stuck at 1 in ``read_is_oldest``
-     - Proved equal from reset on the same view. With the host input alone,
-       whose pops are then free, the proof fails, because only the steering's
-       pops keep the order queue consistent.
+     - Proved equal from reset on the same view as 28.
    * - 96
      - ``cand_entry`` loaded with no candidate found
      - Proved equal from reset on ``tests/proofs/drain_view.sv``, which shows
@@ -940,7 +941,8 @@ where all twelve top runs pass.
        The same change with ``last_pick`` loaded too is not equal, and the
        proof finds that.
 
-The proofs run with ``make mutant-proofs``.
+The proofs run with ``make mutant-proofs``, which tries 28 last and fails
+while 28 has no answer.
 
 Reset cases
 -----------
