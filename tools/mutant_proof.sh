@@ -47,7 +47,7 @@ gatesyn --top "$view" "${libs[@]}" --threads 4 --same-polarity --stages "$out/in
   echo "unset_registers: chosen_after_reset"
   echo "hints: ['in/stages']"
   echo "budget_wall_s: ${PROOF_BUDGET:-900}"
-  echo "threads: 4"
+  echo "threads: 2"
 } > "$out/job.yaml"
 
 cd "$out"
