@@ -90,8 +90,8 @@ plan, section Review cases.
      - high
      - The bumps are 16 um pads with sources under each, a dense M8 and M9
        mesh, and a split of 0.5% in a bank and 2.0% at the top.
-     - static IR drop in sign-off: the bank passes (bank_ir_1, 0.28%), the
-       top is open at 2.17% on VSS (top_v4, listed as pending)
+     - static IR drop in sign-off: the bank passes (bank_r3, 0.28%), the
+       top passes at 1.87% on VSS and 1.74% on VDD (r3_ir)
    * - R11
      - An 8-way OR at T2 puts four forward returns and both request buses
        through the cut beside the middle, 2,755 wires against about 2,000
