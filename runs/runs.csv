@@ -31,3 +31,4 @@ top_r1,wdb_top,final,25.5,0.0,10.6,,0,,first top after the return change and wit
 top_r2,wdb_top,final,35.7,0.0,10.1,,0,88593,returns zero without valid; merge stages a plain OR; capture gates enabled ahead; no clock delays; sign-off setup +37.9 ps hold +9.6 ps (r2_slack)
 bank_r3,wdb_bank,final,40.4,0.0,8.1,,0,6789,bar vias on the SRAM supply bars with a 0.072 um M4 enclosure drawn about their cuts; LVS passes; whole sign-off SIGNOFF PASS with --record
 top_r3,wdb_top,final,35.7,0.0,10.1,,0,88593,top_r2 with the bank of bank_r3; drop 1.74% VDD and 1.87% VSS (r3_ir)
+clean_1,both,sign-off,37.9,0.0,9.6,,0,,make signoff from a fresh clone of cc8d8d6 with build/ empty: SIGNOFF PASS at wdb_bank and wdb_top; own checks 10 of 10; 59 min 40 s
