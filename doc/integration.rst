@@ -74,7 +74,7 @@ Placing and connecting
 Pins
 ----
 
-The strip is 1003.05 x 200.61 um (sign-off run ``top_v4``, figures ``die_width_um`` and
+The strip is 1003.05 x 200.61 um (sign-off run ``clean_1``, figures ``die_width_um`` and
 ``die_height_um``). Signal pins alternate between M3 and M5 on each edge, except clk, which
 enters on M7. The counts below come from ``build/wdb_top/final.odb``.
 
@@ -137,24 +137,24 @@ block's registers, which is also the reference of the port budgets.
    * - clk
      - 952 ps
      - north, M7
-     - 498.8 ps
-     - 385.5 ps
-     - 321.3 ps
-     - ``top_v4``, ``clock_arrival_clk_func_*``
+     - 502.7 ps
+     - 385.8 ps
+     - 318.7 ps
+     - ``clean_1``, ``clock_arrival_clk_func_*``
    * - lclk
      - 1000 ps
      - south, M3
-     - 228.2 ps
-     - 172.4 ps
-     - 140.9 ps
-     - ``top_v4``, ``clock_arrival_lclk_func_*``
+     - 241.0 ps
+     - 183.0 ps
+     - 149.9 ps
+     - ``clean_1``, ``clock_arrival_lclk_func_*``
    * - bank clk
      - 952 ps
      - north, M5
-     - 193.1 ps
-     - 139.6 ps
-     - 110.3 ps
-     - ``bank_signoff_1``, ``clock_arrival_clk_func_*``
+     - 197.8 ps
+     - 143.4 ps
+     - 113.9 ps
+     - ``clean_1``, ``clock_arrival_clk_func_*``
 
 The timing models give the tree's spread as the clock pin's ``max_clock_tree_path`` and
 ``min_clock_tree_path`` tables. At SS, clk spans 534 to 621 ps late and 302 to 367 ps early
@@ -294,12 +294,12 @@ which together use the 2.5% that the chip allows each rail.
      - run
    * - wdb_top, VDD and VSS
      - 2.0%
-     - 1.74% and 2.17%
-     - ``top_v4``
+     - 1.74% and 1.87%
+     - ``clean_1`` (``r3_ir`` per rail)
    * - wdb_bank
      - 0.5%
-     - 0.28%
-     - ``bank_ir_1``
+     - 0.26% and 0.28%
+     - ``clean_1``
 
 M8 and M9 carry power only.
 
@@ -374,6 +374,6 @@ The SRAM has a typical Liberty view only, which serves every corner under a 10% 
 timing figure through an SRAM is therefore an estimate. That covers the bank's read path and the
 minimum periods of its models (915 ps at SS), the top's FIFO paths and the minimum periods of
 its models (925 ps on clk at SS, ``logs/lib_func_ss.log``). In each bank the SRAMs draw 74.8 of
-its 82.1 mW (``bank_signoff_1``, ``macro_power_mw``), and the top's 791.1 mW counts the eight
-banks at that figure (``top_v4``), so power and the drop figures that follow from it are
+its 82.96 mW (``clean_1``, ``macro_power_mw``), and the top's 793.0 mW counts the eight
+banks at that figure (``clean_1``), so power and the drop figures that follow from it are
 estimates too.
