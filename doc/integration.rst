@@ -157,7 +157,7 @@ block's registers, which is also the reference of the port budgets.
      - ``clean_1``, ``clock_arrival_clk_func_*``
 
 The timing models give the tree's spread as the clock pin's ``max_clock_tree_path`` and
-``min_clock_tree_path`` tables. At SS, clk spans 534 to 621 ps late and 302 to 367 ps early
+``min_clock_tree_path`` tables. At SS, clk spans 570 to 649 ps late and 322 to 391 ps early
 across the input slews (``wdb_top_ss.lib``). In scan shift both clocks run at 10 ns with scan_en at 1.
 
 Port timing
@@ -372,8 +372,8 @@ Estimates
 
 The SRAM has a typical Liberty view only, which serves every corner under a 10% derate. Every
 timing figure through an SRAM is therefore an estimate. That covers the bank's read path and the
-minimum periods of its models (915 ps at SS), the top's FIFO paths and the minimum periods of
-its models (925 ps on clk at SS, ``logs/lib_func_ss.log``). In each bank the SRAMs draw 74.8 of
+minimum periods of its models (907 ps at SS), the top's FIFO paths and the minimum periods of
+its models (916 ps on clk at SS, ``logs/lib_func_ss.log``). In each bank the SRAMs draw 74.8 of
 its 82.96 mW (``clean_1``, ``macro_power_mw``), and the top's 793.0 mW counts the eight
 banks at that figure (``clean_1``), so power and the drop figures that follow from it are
 estimates too.
