@@ -65,3 +65,17 @@ pins, the clock gate checks that kill mutants 19, 25 and 90), which run in ``mak
 the sign-off bench may not reach inside the design, and the survivor proofs of ``make
 mutant-proofs``; both came after the run's commit, and ``make bench-top`` passed on them. The
 VSS drop keeps 0.13 points to its share, short of the 0.2 points aimed for.
+
+Sign-off's function items ran again on the release commit, after the testbench commits
+(``signoff run signoff/wdb_top.toml --only design,bench,coverage,mutants -j 8 --out
+build/signoff/rel_function``)::
+
+  PASS  design       14 of 14 items passed, 34 s
+  PASS  bench        16 of 16 items passed, 93 s
+  PASS  coverage     3 of 3 items passed, 106 s
+  PASS  mutants      2 of 2 items passed, 447 s
+
+Lines 98.6%, branches 97.5%, mutants 90%, control mutants 85%. The survivors there are the same
+kinds as on v4 (clock inverted at a tag gate, 'is_sent && requeue' stuck at 1, the host input's
+write skid gate and 'order_count != 3'd0', and pick_found stuck at 1), since sign-off's bench
+does not carry the checks inside the design that kill the first two in ``make bench-top``.
