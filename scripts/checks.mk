@@ -42,9 +42,12 @@ pending-gate-test:
 	@PENDING=tests/cases/pending_sample scripts/pending_gate.sh sample_rules false
 	@echo "pending-gate-test: both bad cases fail"
 
-CI_STEPS := lock signoff-rtl-wdb_bank signoff-rtl-wdb_top rules-test slvt-test floorplan-test pending-gate-test \
-  wdb_bank-gds wdb_bank-views rules-final-wdb_bank equivalence-wdb_bank signoff-early-wdb_bank signoff-layout-wdb_bank \
-  wdb_top-gds rules-final-wdb_top equivalence-wdb_top signoff-early-wdb_top signoff-layout-wdb_top \
+# Three lanes side by side: the RTL items, the flow of both levels with the top's layout items
+# (the longest chain), and the checks of each level once its flow has finished.
+CI_STEPS := lock signoff-rtl-wdb_top signoff-rtl-wdb_bank rules-test slvt-test pending-gate-test \
+  '|' wdb_bank-gds wdb_bank-views wdb_top-gds signoff-layout-wdb_top \
+  '|' @wdb_bank-views floorplan-test rules-final-wdb_bank equivalence-wdb_bank signoff-early-wdb_bank \
+  signoff-layout-wdb_bank @wdb_top-gds rules-final-wdb_top equivalence-wdb_top signoff-early-wdb_top \
   floorplan-check slvt-share
 
 .PHONY: ci
