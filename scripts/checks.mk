@@ -244,6 +244,19 @@ flat-timing-test: $(FLAT_BANK_RUN)/layout/final.v
 OWN_CHECKS := floorplan-test floorplan-check slvt-test slvt-share scan-shift scan-shift-test \
   reset-x reset-x-test flat-timing-test flat-timing
 
+# Survivor 28 by induction on host_issue_miter, and a wrong mark index that the same proof
+# must find apart at the ports (exit 1 of the script; a proof or no answer fails the target).
+.PHONY: mutant-induction
+mutant-induction:
+	mkdir -p $(BUILD)/proofs
+	set -o pipefail; scripts/mutant_induction.sh tests/cases/mutant_28.patch $(BUILD)/proofs/induction_28 \
+	  $(PROOF_HOST_FILES) | tee $(BUILD)/proofs/induction_28.verdict
+	status=0; scripts/mutant_induction.sh tests/cases/mutant_28_wrong_index.patch \
+	  $(BUILD)/proofs/induction_28_wrong_index $(PROOF_HOST_FILES) \
+	  > $(BUILD)/proofs/induction_28_wrong_index.verdict || status=$$?; \
+	  cat $(BUILD)/proofs/induction_28_wrong_index.verdict; \
+	  [ $$status -eq 1 ] || { echo "mutant-induction: wrong index gave exit $$status, not a difference"; exit 1; }
+
 .PHONY: own-checks
 own-checks:
 	scripts/run_steps.sh $(OWN_CHECKS)
