@@ -64,7 +64,8 @@ FLOW_NET_LAYER_HOOK := tools/hooks/net_layers.tcl
 export FLOW_ROUTE_HOOK FLOW_ECO_HOOK FLOW_NET_LAYER_HOOK
 
 # Equivalence proofs of mutant survivors that no bench can tell apart. Each runs the clean and
-# the patched RTL through a proof view from tests/proofs and proves them equal from reset.
+# the patched RTL through a proof view from tests/proofs and proves them equal from reset. 28
+# got no answer here and is proved by induction instead (mutant-induction, scripts/checks.mk).
 PROOF_HOST_FILES := rtl/wdb_pkg.sv rtl/wdb_clock_gate.sv rtl/top_host_input.sv rtl/top_steering.sv \
                     tests/proofs/host_issue_view.sv
 PROOF_DRAIN_FILES := rtl/wdb_pkg.sv rtl/wdb_clock_gate.sv rtl/bank_drain.sv tests/proofs/drain_view.sv
@@ -76,5 +77,4 @@ mutant-proofs:
 	  $(BUILD)/proofs/mutant_99 $(PROOF_HOST_FILES) | tee $(BUILD)/proofs/mutant_99.verdict
 	set -o pipefail; SYNTH_LIBS='$(SYNTH_LIBS)' tools/mutant_proof.sh tests/cases/mutant_96.patch drain_view reset_n \
 	  $(BUILD)/proofs/mutant_96 $(PROOF_DRAIN_FILES) | tee $(BUILD)/proofs/mutant_96.verdict
-	set -o pipefail; SYNTH_LIBS='$(SYNTH_LIBS)' PROOF_BUDGET=1800 tools/mutant_proof.sh tests/cases/mutant_28.patch host_issue_view rst_n \
-	  $(BUILD)/proofs/mutant_28 $(PROOF_HOST_FILES) | tee $(BUILD)/proofs/mutant_28.verdict
+	$(MAKE) --no-print-directory mutant-induction
