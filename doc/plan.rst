@@ -923,13 +923,16 @@ where all twelve top runs pass.
        so no port differs.
    * - 28
      - the write mark of ``order_next`` not written
-     - The mark is already 0, since bits of ``order`` above ``order_count``
-       are always 0. The proof on the host input with the steering
-       (``tests/proofs/host_issue_view.sv``) ended with no answer after 13
-       minutes, so 28 stays a survivor, with this argument unproved. On the
-       host input alone, whose pops are then free, the proof finds a
-       difference, because only the steering's pops keep the order queue
-       consistent.
+     - Proved equal from reset by induction on
+       ``tests/proofs/host_issue_miter.sv``, which runs the clean and the
+       patched ``host_issue_view`` (host input with the steering) on the same
+       inputs. The mark is already 0, because bits of ``order`` at and above
+       ``order_count`` are always 0. The invariant below makes this explicit,
+       and with it and every register equal in both copies the induction
+       closes in one step (about 2 minutes in ``mutant-induction``). The
+       equivalence proof from reset on the same view ended with no answer
+       after 13 minutes. On the host input alone the pops are free and the
+       two differ, so the steering's pops are part of the argument.
    * - 99
      - ``order_count != 0`` stuck at 1 in ``read_is_oldest``
      - Proved equal from reset on the same view as 28.
@@ -941,8 +944,42 @@ where all twelve top runs pass.
        The same change with ``last_pick`` loaded too is not equal, and the
        proof finds that.
 
-The proofs run with ``make mutant-proofs``, which tries 28 last and fails
-while 28 has no answer.
+The invariant for 28 holds on the clean copy in every cycle after the reset.
+
+.. list-table:: Order queue invariant
+   :header-rows: 1
+   :widths: 45 55
+
+   * - rule
+     - why the induction needs it
+   * - ``order_count`` equals the beats held in the main and skid registers of
+       both channels
+     - the steering pops only a channel that holds a beat, so the count never
+       wraps and stays at 4 or less
+   * - bits of ``order`` at and above ``order_count`` are 0
+     - the write mark lands on such a bit
+   * - the ones in ``order`` equal the reads held
+     - the marks agree with the channels (not needed for 28, kept for the
+       queue's own sake)
+   * - a skid register is full only behind a full main register, and a
+       channel whose ready is high has an empty skid
+     - an accepted beat adds exactly one to its channel
+
+For example, with one read waiting (``order`` = 0001, ``order_count`` = 1), a
+read and a write taken in the same cycle set bit 1 and clear bit 2, and bit 2
+was 0 already. The proof takes the flops behind the library clock gates as
+enable flops on clk, loading when the gate's enable or scan_en is high
+(``tests/proofs/gated_flops.py``), and leaves scan_en free.
+
+The same proof must fail on ``tests/cases/mutant_28_wrong_index.patch``, which
+puts the write mark at the tail, over the mark of a read taken in the same
+cycle. Its induction gives no proof, and the search from reset then finds the
+outputs apart in the third cycle after the reset, where the clean copy holds the read
+as oldest and the patched one pops the write (``write_pop``).
+
+The proofs run with ``make mutant-proofs`` in about 7 minutes. It fails when
+a proof is not reached, and when the wrong-index case is not found apart at the
+ports. A time-out or any other answer counts as no proof.
 
 Reset cases
 -----------
