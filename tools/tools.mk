@@ -9,6 +9,12 @@ SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 PNR = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 SIM4 = $(SIM4_TOOL) sim
 SIM4_GATES = $(SIM4) -nospecify --timescale 1ns/10ps --threads $(THREADS) --build-threads $(THREADS)
+
+# Two-state run from random register values in every instance of one module, drawn from a seed:
+# $(call SIM_RANDOM,MODULE,SEED). The bank bench sets no timescale, and without one its clock
+# runs in zero time.
+SIM_RANDOM = $(SIM4) --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) \
+  --two-state=random:$(2) --two-state-module $(1)
 EQCHECK = $(EQCHECK_TOOL) --config
 
 # Synthesis of one level into $(BUILD)/LEVEL/1_synth.v. The level sets LEVEL_TOP, LEVEL_RTL,
