@@ -1017,13 +1017,16 @@ is in reset and that each port is ready again within 40 cycles of its clock.
    * - both together at the minimum length
      - top reset_both, every top run
      - Every swept joint reset, and the power-up reset of every run.
-   * - from a random start state
-     - every top and bank run
-     - Each run starts from random register values
-       (``+verilator+rand+reset+2``, seeded by the run). Because the first
-       reset must be a joint one, a reset alone starts from the state that
-       the traffic left. The four-state run starts from unknown values. No
-       run of the simulator starts from random two-state values yet.
+   * - the resets at their minimum length, alone and together, from a
+       random start state
+     - every top and bank run, ``make bench-reset-random``
+     - Each Verilator run starts from random register values
+       (``+verilator+rand+reset+2``, seeded by the run) under the joint
+       power-up reset, and the four-state run starts from unknown values.
+       ``make bench-reset-random`` runs the top's reset_core, reset_link and
+       reset_both and the bank's reset in the simulator from random two-state
+       values of the whole design under test, for seeds 1 to 16, and opens
+       each run with two resets of minimum length (below).
    * - in each cycle of the RwD crossing
      - top reset_core, reset_link, reset_both
      - A reset starts 0 to 19 clk cycles after a write is accepted.
@@ -1041,8 +1044,111 @@ is in reset and that each port is ready again within 40 cycles of its clock.
        first ends, with writes and reads in flight.
 
 The Req crossing under rst_n and under both resets, and the sweep over the
-handshake, were added with this table. All runs pass on the current RTL. The
-random two-state start in the simulator has no run.
+handshake, were added with this table. All runs pass on the current RTL.
+
+Random start
+~~~~~~~~~~~~
+
+In ``make bench-reset-random`` every register and SRAM word of ``wdb_top``
+or ``wdb_bank`` starts from a value drawn from the run's seed, which is also
+the bench's seed. The first thing each run does is the pair of resets in the
+table below (the bench option ``+opening``), and then the test goes on as in
+its Verilator run, with every check of the bench, the return rule and the
+return probe.
+
+.. list-table:: Opening resets
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - run
+     - first reset, on the power-up state
+     - second reset
+   * - top reset_core
+     - rst_n alone
+     - both together
+   * - top reset_link
+     - both together
+     - lrst_n alone
+   * - top reset_both
+     - both together
+     - rst_n alone
+   * - bank reset, first set
+     - rst_n alone
+     - rst_n with gen_clear
+   * - bank reset, second set
+     - rst_n with gen_clear
+     - rst_n alone
+
+A top reset lasts 16 lclk cycles. The first one is timed from power-up and
+is released 16.3 ns in, and the second starts as soon as the first one's
+access has left as an RwD. A write and a read are offered through each reset,
+and the bench fails the run unless both are taken in the first cycle in which
+the host ports are ready. Completions come back 20 lclk cycles after their
+RwD during the opening, so the completion of that RwD waits through the
+second reset. After lrst_n alone it must be taken in the first cycle of
+link_cmp_ready. A bank reset lasts 16 clk cycles, the shortest that the top's
+minimum reset gives a bank, and each is followed by the write, read and
+completion in the first cycle and the fill of all 24 entries, as in the bank's
+reset rounds.
+
+lrst_n alone never opens a run. It leaves the banks, the steering, the hold
+table and the configuration in their power-up state, which is why the first
+reset after power-up must be a joint one. rst_n alone is outside that rule
+too, but it resets everything except the generations, so reset_core shows
+that nothing else in either domain waits for a joint reset. Until the first
+joint reset the bench takes any generation on the first RwD of each entry,
+and the bank bench learns each entry's generation from its first drain. From
+some start states the synchronizers raise gen_clear for a cycle at power-up,
+which clears the generations early and is harmless.
+
+.. list-table:: make bench-reset-random, four threads
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - runs
+     - seeds
+     - result
+     - time
+   * - top reset_core
+     - 1 to 16
+     - 16 pass
+     - 49 s
+   * - top reset_link
+     - 1 to 16
+     - 16 pass
+     - 46 s
+   * - top reset_both
+     - 1 to 16
+     - 16 pass
+     - 37 s
+   * - bank reset, both sets
+     - 1 to 16
+     - 32 pass
+     - 5 s
+   * - whole target
+     -
+     - 80 pass
+     - 138 s and 159 s in two runs
+
+The first version of the target failed seeds 2, 4 and 8 of every top test
+and seed 7 of reset_core, and none of these was a fault of the design. On 2,
+4 and 8 the return rule and the return probe judged the banks' outputs in the
+first two edges, because the reset synchronizer's power-up state can drive a
+bank's rst_n high before the pin reset arrives, and the probe followed a Req
+that left the link side before any reset had reached it. Both now wait for
+the first reset, as the bench does. On seed 7 the bench set lrst_n low and
+then high at time 0 for a run that opens with rst_n alone, and that step
+counted as a joint reset, so the bench expected generation 1 of an entry
+that still held its random one. Each pin is now set once. ``make bench-top``
+and ``make bench-bank`` pass with these changes.
+
+``make bench-reset-random-test`` shows that the target can fail. It applies
+``tests/cases/reset_random_bad.patch``, which leaves the steering's credit
+counters out of rst_n, to a copy of the RTL and requires seed 1 of
+reset_core to fail. The run fails after the opening, 10 µs in::
+
+  ERROR 10017.420 ns: core reset, before the RwD sweep: still busy after 3000 cycles (2 reads open, 2 writes not sent, 0 RwDs outstanding, 4 host items queued)
+  ERROR 12017.572 ns: nothing moved at any port for 6000 cycles
 
 Review cases
 ------------
