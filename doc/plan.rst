@@ -728,6 +728,14 @@ clear of the reserved M7 tracks. The chip feeds the M9 straps at its bumps,
 16 um pads 50 um apart on each rail, and the points under each pad are the
 top's power sources.
 
+Sign-off draws a bank's current from the middle and both ends of each of its
+M6 supply pins, so the top puts a short M7 stub at each of those points, from
+the pin up to the nearest M8 strap of its net. Without them the nearest M7
+strap could lie 1.5 um along a 0.288 um pin, behind a three-cut V6, and
+``u_bank0`` read 13.1 mV on VSS (1.87%). In the RwD FIFO row the memory
+grid's M6 straps run on across the channels between the memories, so the
+cells there are not fed through several um of a 0.12 um M5 strap alone.
+
 The bank row draws about 5 W/mm², the SRAMs at 2.5 mW each and the logic, so a
 bump feeds about 2,500 um² × 5 W/mm² = 12.5 mW, or 20 mA at 0.63 V. The static
 drop allowed per rail is 2.5% of the supply, and since the drops of the two

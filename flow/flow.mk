@@ -83,7 +83,7 @@ $$($(1)_OUT)/3_scan.odb: $$($(1)_OUT)/stamps/scan
 	  $$(PNR) -log $$($(1)_OUT)/3_scan.log flow/scan.tcl > /dev/null
 
 $$($(1)_OUT)/stamps/pdn: $$($(1)_OUT)/3_scan.odb FORCE
-	@flow/stamp.sh $$@ $$($(1)_OUT)/stamps/scan $$($(1)_SCRIPTS)/pdn.tcl flow/bar_vias.tcl
+	@flow/stamp.sh $$@ $$($(1)_OUT)/stamps/scan $$($(1)_SCRIPTS)/pdn.tcl $$(wildcard $$($(1)_SCRIPTS)/memory_channels.tcl $$($(1)_SCRIPTS)/bank_feeds.tcl) flow/bar_vias.tcl
 
 $$($(1)_OUT)/4_pdn.odb: $$($(1)_OUT)/stamps/pdn
 	$$($(1)_RUN) FLOW_INPUT=$$($(1)_OUT)/3_scan.odb FLOW_OUTPUT=$$@ \

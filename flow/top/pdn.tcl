@@ -75,6 +75,10 @@ add_pdn_connect -grid memory -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
+source flow/top/memory_channels.tcl
+source flow/top/bank_feeds.tcl
+add_bank_feeds $block
+
 # The cells stand where the scan stage's rough placement left them, off the rows, so only the grid and
 # the macros are checked here.
 check_power_grid -net VDD -floorplanning
