@@ -25,7 +25,7 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
   if {$setup_before < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
   }
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   detailed_placement
   filler_placement $::env(FLOW_FILL_CELLS)
   global_connect
