@@ -90,8 +90,8 @@ plan, section Review cases.
      - high
      - The bumps are 16 um pads with sources under each, a dense M8 and M9
        mesh, and a split of 0.5% in a bank and 2.0% at the top.
-     - static IR drop in sign-off: the bank passes (bank_r3, 0.28%), the
-       top passes at 1.87% on VSS and 1.74% on VDD (r3_ir)
+     - static IR drop in sign-off: the bank passes (0.28%), the top passes
+       at 1.65% on VSS and 1.57% on VDD (clean_2)
    * - R11
      - An 8-way OR at T2 puts four forward returns and both request buses
        through the cut beside the middle, 2,755 wires against about 2,000
@@ -183,9 +183,11 @@ plan, section Review cases.
        repeater each, and the timing stages read the bank's view of each
        corner. The banks' returns are zero without their valid, so the merge
        stages are a plain OR and the capture gates open ahead of the merged
-       valid, and the late clocks are gone. Every cross-strip class now has
-       at least 37.9 ps of sign-off setup slack. A register stage in each half
+       valid, and the late clocks are gone. With the top's ECO repairing to
+       a 50 ps margin, every cross-strip class has at least 12.1 ps of
+       sign-off setup slack (clean_2). A register stage in each half
        of the chains was not needed; it would add a cycle to every bank's
        latency and needs this review again before it is built.
      - runs wdb_top_route (top_groute_1 to top_final_1), wdb_top_closure,
-       wdb_closure_returns (top_r2, r2_slack)
+       wdb_closure_returns (top_r2, r2_slack), wdb_top_drop (r6_slack),
+       clean_2

@@ -74,7 +74,7 @@ Placing and connecting
 Pins
 ----
 
-The strip is 1003.05 x 200.61 um (sign-off run ``clean_1``, figures ``die_width_um`` and
+The strip is 1003.05 x 200.61 um (sign-off run ``clean_2``, figures ``die_width_um`` and
 ``die_height_um``). Signal pins alternate between M3 and M5 on each edge, except clk, which
 enters on M7. The counts below come from ``build/wdb_top/final.odb``.
 
@@ -137,27 +137,27 @@ block's registers, which is also the reference of the port budgets.
    * - clk
      - 952 ps
      - north, M7
-     - 502.7 ps
-     - 385.8 ps
-     - 318.7 ps
-     - ``clean_1``, ``clock_arrival_clk_func_*``
+     - 479.1 ps
+     - 373.5 ps
+     - 312.6 ps
+     - ``clean_2``, ``clock_arrival_clk_func_*``
    * - lclk
      - 1000 ps
      - south, M3
-     - 241.0 ps
-     - 183.0 ps
-     - 149.9 ps
-     - ``clean_1``, ``clock_arrival_lclk_func_*``
+     - 213.3 ps
+     - 163.9 ps
+     - 136.0 ps
+     - ``clean_2``, ``clock_arrival_lclk_func_*``
    * - bank clk
      - 952 ps
      - north, M5
      - 197.8 ps
      - 143.4 ps
      - 113.9 ps
-     - ``clean_1``, ``clock_arrival_clk_func_*``
+     - ``clean_2``, ``clock_arrival_clk_func_*``
 
 The timing models give the tree's spread as the clock pin's ``max_clock_tree_path`` and
-``min_clock_tree_path`` tables. At SS, clk spans 570 to 649 ps late and 322 to 391 ps early
+``min_clock_tree_path`` tables. At SS, clk spans 510 to 599 ps late and 306 to 378 ps early
 across the input slews (``wdb_top_ss.lib``). In scan shift both clocks run at 10 ns with scan_en at 1.
 
 Port timing
@@ -209,18 +209,18 @@ The hand-off SDC of each mode and corner holds these budgets as plain delays fro
 edge at the pin. The project's SDC counts them from one register near the mean arrival, and the
 timer reads that register's late arrival for input setup and output hold and its early arrival
 for input hold and output setup. The hand-off SDC adds those arrivals in, and its header names
-the register and its arrivals. For example, at SS the reference on clk arrives at 459.0 ps
-(early) to 532.5 ps (late), so host_wr_valid gets an input delay of 380 + 532.5 = 912.5 ps for
-setup and 459.0 ps for hold, and host_wr_ready an output delay of 380 - 459.0 = -79.0 ps for
-setup and -532.5 ps for hold (``wdb_top_func_ss.sdc``).
+the register and its arrivals. For example, at SS the reference on clk arrives at 440.7 ps
+(early) to 508.2 ps (late), so host_wr_valid gets an input delay of 380 + 508.2 = 888.2 ps for
+setup and 440.7 ps for hold, and host_wr_ready an output delay of 380 - 440.7 = -60.7 ps for
+setup and -508.2 ps for hold (``wdb_top_func_ss.sdc``).
 
 Each hand-off SDC is read again in a fresh session with only the libraries, the hand-off netlist
 and SPEF, and must read without a message and give the port slacks of the project's SDC
 (``build/handoff/LEVEL/checks/``). Inputs agree within 0.01 ps. Outputs read worse, because the
 timer's credit for the clock path that an output register shares with the reference register
-is gone. The largest difference is 41.1 ps, on output hold at the top at SS (+23.8 ps against
-+65.0 ps, ``checks/sdc_func_ss.txt``), and the only slack that turns negative is output hold at
-the top at FF (-3.6 ps against +22.8 ps, ``checks/sdc_func_ff.txt``). The sign-off figure stands, and the hand-off SDC errs on the
+is gone. The largest difference is 28.3 ps, on output hold at the top at SS (+29.5 ps against
++57.8 ps, ``checks/sdc_func_ss.txt``), and the only slack that turns negative is output hold at
+the top at FF (-1.6 ps against +17.2 ps, ``checks/sdc_func_ff.txt``). The sign-off figure stands, and the hand-off SDC errs on the
 block's side.
 
 Resets
@@ -294,12 +294,12 @@ which together use the 2.5% that the chip allows each rail.
      - run
    * - wdb_top, VDD and VSS
      - 2.0%
-     - 1.74% and 1.87%
-     - ``clean_1`` (``r3_ir`` per rail)
+     - 1.57% and 1.65%
+     - ``clean_2``
    * - wdb_bank
      - 0.5%
      - 0.26% and 0.28%
-     - ``clean_1``
+     - ``clean_2``
 
 M8 and M9 carry power only.
 
@@ -373,7 +373,7 @@ Estimates
 The SRAM has a typical Liberty view only, which serves every corner under a 10% derate. Every
 timing figure through an SRAM is therefore an estimate. That covers the bank's read path and the
 minimum periods of its models (907 ps at SS), the top's FIFO paths and the minimum periods of
-its models (916 ps on clk at SS, ``logs/lib_func_ss.log``). In each bank the SRAMs draw 74.8 of
-its 82.96 mW (``clean_1``, ``macro_power_mw``), and the top's 793.0 mW counts the eight
-banks at that figure (``clean_1``), so power and the drop figures that follow from it are
+its models (903 ps on clk at SS, ``logs/lib_func_ss.log``). In each bank the SRAMs draw 74.8 of
+its 82.96 mW (``clean_2``, ``macro_power_mw``), and the top's 793.4 mW counts the eight
+banks at that figure (``clean_2``), so power and the drop figures that follow from it are
 estimates too.

@@ -80,6 +80,8 @@ wdb_top_CTS_ENV := CTS_MAX_SKEW=25 CTS_MAX_SLEW=45 CTS_MACRO_LEAD=70 CTS_HOLD_MA
 # Setup is repaired 25 ps past zero after the tree, since sign-off's delay calculation reads the
 # long band wires up to 9% slower than the flow's.
 wdb_top_ROUTE_ENV := ROUTE_HOLD_MARGIN=10 ROUTE_SETUP_MARGIN=25
+# The ECO repairs to 50 ps, since the chains' gap to sign-off reached 35 to 39 ps on the layout
+# with the bank stubs, and its hold repair keeps that margin.
 wdb_top_ECO_ENV := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=50
 WDB_BANK_GDS ?= $(BUILD)/wdb_bank/final.gds
 

@@ -32,3 +32,8 @@ top_r2,wdb_top,final,35.7,0.0,10.1,,0,88593,returns zero without valid; merge st
 bank_r3,wdb_bank,final,40.4,0.0,8.1,,0,6789,bar vias on the SRAM supply bars with a 0.072 um M4 enclosure drawn about their cuts; LVS passes; whole sign-off SIGNOFF PASS with --record
 top_r3,wdb_top,final,35.7,0.0,10.1,,0,88593,top_r2 with the bank of bank_r3; drop 1.74% VDD and 1.87% VSS (r3_ir)
 clean_1,both,sign-off,37.9,0.0,9.6,,0,,make signoff from a fresh clone of cc8d8d6 with build/ empty: SIGNOFF PASS at wdb_bank and wdb_top; own checks 10 of 10; 59 min 40 s
+top_r4,wdb_top,final,,,,,209,,M7 stubs at the banks' supply pins with VDD and VSS on one track; 209 router violations on M7 where stubs of the two nets meet; not kept
+top_r5,wdb_top,final,25.9,0.0,10.6,,0,,stubs on alternate tracks; sign-off setup +40.9 ps hold +10.3 ps; drop 1.73% VDD and 1.87% VSS at a memory channel cell (r4_a)
+top_r6,wdb_top,final,33.9,0.0,10.5,,0,,memory M6 straps across the RwD FIFO channels as well; drop 1.57% VDD and 1.65% VSS; sign-off setup -9.0 ps on 2 endpoints behind hold buffers (r5_a)
+top_r7,wdb_top,final,48.2,0.0,10.6,,0,89303,ECO setup margin 50 ps kept by hold repair; sign-off setup +12.1 ps hold +9.5 ps (r6_slack)
+clean_2,both,sign-off,12.1,0.0,9.5,,0,,make signoff from a fresh clone of 220b5bd with build/ empty: SIGNOFF PASS at wdb_bank and wdb_top; own checks 10 of 10; drop 1.57% VDD 1.65% VSS; 63 min 15 s

@@ -79,3 +79,55 @@ Lines 98.6%, branches 97.5%, mutants 90%, control mutants 85%. The survivors the
 kinds as on v4 (clock inverted at a tag gate, 'is_sent && requeue' stuck at 1, the host input's
 write skid gate and 'order_count != 3'd0', and pick_found stuck at 1), since sign-off's bench
 does not carry the checks inside the design that kill the first two in ``make bench-top``.
+
+Clean run after the grid change (clean_2)
+-----------------------------------------
+
+The same command ran in a fresh clone of commit ``220b5bd``, which has the top's bank stubs, the
+memory channel straps and the 50 ps ECO margin (run record "Top drop inside the aim, and the ECO
+margin that it cost"), in 63 minutes 15 seconds. Its bank GDS and top DEF are byte-identical to
+those of the working build (``top_r7``). The clone had no lock folder beside it, so the command
+judged the lock N/A in this run; ``make lock`` passes on the same commit in the working tree.
+
+::
+
+  PASS wdb_bank-gds (57 s)
+  PASS wdb_bank-views (10 s)
+  PASS wdb_top-gds (270 s)
+  PASS wdb_top-views (15 s)
+  PASS signoff-whole-wdb_bank (440 s)
+  PASS signoff-whole-wdb_top (2949 s)
+  PASS rules-final-wdb_bank (1 s)
+  PASS rules-final-wdb_top (2 s)
+  PASS own-checks (50 s)
+  ci: 9 passed, 0 failed
+
+  SIGNOFF PASS wdb_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS wdb_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+  PASS  ir           2 of 2 items passed, 1216 s
+  PASS  routing      6 of 6 items passed, 2069 s
+  PASS  drc          3 of 3 items passed, 2941 s
+
+======================================  ===========================  ===========================
+figure                                  clean_1 (``cc8d8d6``)        clean_2 (``220b5bd``)
+======================================  ===========================  ===========================
+top setup, func SS                      +37.9 ps                     +12.1 ps
+top hold, func FF                       +9.6 ps                      +9.5 ps
+top port skew                           15.4 ps                      32.3 ps (limit 47.6)
+top drop VDD / VSS                      1.74% / 1.87%                1.57% / 1.65%
+worst VSS point                         ``u_bank0``, 13.1 mV         ``u_bank0``, 11.6 mV
+bank setup SS / hold FF                 +50.5 / +7.8 ps              +50.5 / +7.8 ps
+bank drop                               0.28%                        0.28%
+power, typical                          bank 82.96, top 793.0 mW     bank 82.96, top 793.4 mW
+placed cells, top and eight banks       73,204 + 8 x 32,106          77,222 + 8 x 32,106
+top DRC markers judged, LVS             0, pass                      0, pass
+top mutants, control mutants            93.3%, 85%                   90%, 85%
+top line coverage                       98.6%                        98.6%
+======================================  ===========================  ===========================
+
+Setup at the top fell from 37.9 to 12.1 ps, because the new layout's chains read 35 to 39 ps
+slower at sign-off than in the flow, where the ECO now keeps 50 ps. The ECO of ``top_r7``
+inserted 245 setup buffers and 4,505 hold buffers. The survivors of the top's mutant draw are 18,
+25, 28, 90, 96 and 100, answered as the Open items of the README say. clean_1 read 93.3% on the
+same draw, but its mutant list was not kept, so which survivor it caught is not known.

@@ -167,3 +167,8 @@ the far ends of the links are still there. But with the masking gone every cross
 at least 37.9 ps of sign-off setup slack, so the flow keeps its 25 ps setup and 10 ps hold margins.
 At FF the gap is under 5 ps in every class for setup and hold. The slew limit stays an open point
 for a layout that needs the last 25 ps.
+
+On the layout with the grid of the next pass (run record "Top drop inside the aim, and the ECO
+margin that it cost") the gap on the chains grew to 35 to 39 ps at SS, and the ECO's hold buffers
+on the shared end of two chains took sign-off to -9.0 ps. The top's ECO now repairs to a 50 ps
+setup margin, which its hold repair keeps, and sign-off reads at least 12.1 ps on every class.
