@@ -37,3 +37,4 @@ top_r5,wdb_top,final,25.9,0.0,10.6,,0,,stubs on alternate tracks; sign-off setup
 top_r6,wdb_top,final,33.9,0.0,10.5,,0,,memory M6 straps across the RwD FIFO channels as well; drop 1.57% VDD and 1.65% VSS; sign-off setup -9.0 ps on 2 endpoints behind hold buffers (r5_a)
 top_r7,wdb_top,final,48.2,0.0,10.6,,0,89303,ECO setup margin 50 ps kept by hold repair; sign-off setup +12.1 ps hold +9.5 ps (r6_slack)
 clean_2,both,sign-off,12.1,0.0,9.5,,0,,make signoff from a fresh clone of 220b5bd with build/ empty: SIGNOFF PASS at wdb_bank and wdb_top; own checks 10 of 10; drop 1.57% VDD 1.65% VSS; 63 min 15 s
+clean_3,both,sign-off,12.1,0.0,9.5,,0,,make signoff from a fresh clone of the release commit 161a542 (v1.1): SIGNOFF PASS at wdb_bank and wdb_top with the lock compared; own checks 10 of 10; figures equal to clean_2; 58 min 40 s

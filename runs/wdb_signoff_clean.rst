@@ -131,3 +131,27 @@ slower at sign-off than in the flow, where the ECO now keeps 50 ps. The ECO of `
 inserted 245 setup buffers and 4,505 hold buffers. The survivors of the top's mutant draw are 18,
 25, 28, 90, 96 and 100, answered as the Open items of the README say. clean_1 read 93.3% on the
 same draw, but its mutant list was not kept, so which survivor it caught is not known.
+
+Clean run of the release commit (clean_3)
+-----------------------------------------
+
+The same command ran in a fresh clone of the release commit ``161a542`` (tag ``v1.1``), this time
+with the lock folder beside the clone, in 58 minutes 40 seconds. Its bank GDS and top DEF are
+byte-identical to those of clean_2, and the figures it recorded equal clean_2's line for line
+(``runs/signoff.csv`` is unchanged).
+
+::
+
+  PASS wdb_bank-gds (67 s)
+  PASS wdb_bank-views (9 s)
+  PASS wdb_top-gds (267 s)
+  PASS wdb_top-views (16 s)
+  PASS signoff-whole-wdb_bank (411 s)
+  PASS signoff-whole-wdb_top (2705 s)
+  PASS rules-final-wdb_bank (0 s)
+  PASS rules-final-wdb_top (1 s)
+  PASS own-checks (45 s)
+  ci: 9 passed, 0 failed
+
+  SIGNOFF PASS wdb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS wdb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
