@@ -69,6 +69,12 @@ FLOW_ECO_HOOK := tools/hooks/clock_jogs.tcl
 FLOW_NET_LAYER_HOOK := tools/hooks/net_layers.tcl
 export FLOW_ROUTE_HOOK FLOW_ECO_HOOK FLOW_NET_LAYER_HOOK
 
+# Hold repair pads only the ends that miss the margin. By default the router's repair also pads
+# ends that meet it: on the top it put strings of buffers on return paths with 18 ps of hold
+# slack, which read 71 ps once routed.
+FLOW_HOLD_REPAIR := -hold_missed_only
+export FLOW_HOLD_REPAIR
+
 # Equivalence proofs of mutant survivors that no bench can tell apart. Each runs the clean and
 # the patched RTL through a proof view from tests/proofs and proves them equal from reset. 28
 # got no answer here and is proved by induction instead (mutant-induction, scripts/checks.mk).
