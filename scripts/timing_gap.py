@@ -19,7 +19,7 @@ CORNERS = {"slow": "SS", "fast": "FF"}
 CHECKS = {"setup": "max", "hold": "min"}
 
 FLOW_ROW = re.compile(r"^(\S+) \([^)]*\)\s+(\S+) \([^)]*\)\s+(-?[0-9.]+|-?INF)$")
-FLOW_SKIP = re.compile(r"^(\[(INFO|WARNING) |Startpoint\s+Endpoint\s+Slack$|-+$)")
+FLOW_SKIP = re.compile(r"^(\[(INFO|WARNING) |Warning \d+: |Startpoint\s+Endpoint\s+Slack$|-+$)")
 
 
 class ReportError(Exception):
@@ -94,52 +94,77 @@ def worst_by_class(table, ends):
     return worst
 
 
-def compare(flow, signoff):
-    ends = sorted(set(flow) & set(signoff))
+def compare(ways, signoff):
+    ends = set(signoff)
+    for table in ways.values():
+        ends &= set(table)
+    ends = sorted(ends)
     if not ends:
-        raise ReportError("no endpoint is in both reports")
+        raise ReportError("no endpoint is in every report")
     counts = {}
     for end in ends:
         name = path_class(signoff[end][0], end)
         counts[name] = counts.get(name, 0) + 1
-    return ends, counts, worst_by_class(flow, ends), worst_by_class(signoff, ends)
+    worst = {label: worst_by_class(table, ends) for label, table in ways.items()}
+    return ends, counts, worst, worst_by_class(signoff, ends)
 
 
-def table_text(title, ends, counts, flow_worst, signoff_worst, flow, signoff, detail):
-    lines = [title, f"{'class':<10} {'endpoints':>9} {'flow':>9} {'sign-off':>9} {'gap':>8}"]
+def table_text(title, ends, counts, worst, signoff_worst, ways, signoff, detail):
+    labels = list(ways)
+    width = max(9, *(len(label) for label in labels))
+    header = f"{'class':<10} {'endpoints':>9} " + " ".join(f"{label:>{width}}" for label in labels)
+    header += f" {'sign-off':>9} " + " ".join(f"{'gap ' + label:>{width + 4}}" for label in labels)
+    lines = [title, header]
     for name in [entry[0] for entry in CLASSES] + [OTHER]:
         if name not in counts:
-            lines.append(f"{name:<10} {0:>9} {'-':>9} {'-':>9} {'-':>8}")
+            lines.append(f"{name:<10} {0:>9} " + " ".join(f"{'-':>{width}}" for _ in labels)
+                         + f" {'-':>9} " + " ".join(f"{'-':>{width + 4}}" for _ in labels))
             continue
-        flow_slack = flow_worst[name][0]
         signoff_slack = signoff_worst[name][0]
-        lines.append(f"{name:<10} {counts[name]:>9} {flow_slack:>9.1f} {signoff_slack:>9.1f} "
-                     f"{flow_slack - signoff_slack:>8.1f}")
+        slacks = [worst[label][name][0] for label in labels]
+        lines.append(f"{name:<10} {counts[name]:>9} " + " ".join(f"{slack:>{width}.1f}" for slack in slacks)
+                     + f" {signoff_slack:>9.1f} "
+                     + " ".join(f"{slack - signoff_slack:>{width + 4}.1f}" for slack in slacks))
         if detail:
             _, start, end = signoff_worst[name]
-            lines.append(f"{'':<10} sign-off worst {start} -> {end}, flow {flow[end][1]:.1f}")
-    lines.append(f"{len(ends)} endpoints in both, {len(flow) - len(ends)} in the flow's only, "
-                 f"{len(signoff) - len(ends)} in sign-off's only")
+            at_end = ", ".join(f"{label} {ways[label][end][1]:.1f}" for label in labels)
+            lines.append(f"{'':<10} sign-off worst {start} -> {end}, {at_end}")
+    others = ", ".join(f"{len(ways[label]) - len(ends)} in {label} only" for label in labels)
+    lines.append(f"{len(ends)} endpoints in all, {others}, {len(signoff) - len(ends)} in sign-off's only")
     return "\n".join(lines)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--flow", required=True, type=Path, help="folder of final_ends_*.txt")
+    parser.add_argument("--flow", type=Path, help="folder of final_ends_*.txt (column 'flow')")
+    parser.add_argument("--way", action="append", default=[], metavar="NAME=FOLDER",
+                        help="another folder of final_ends_*.txt, as a column of its own")
     parser.add_argument("--signoff", required=True, type=Path, help="sign-off output folder")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--detail", action="store_true", help="name each class's worst path")
     parser.add_argument("--output", type=Path)
     args = parser.parse_args()
 
+    folders = {}
+    if args.flow:
+        folders["flow"] = args.flow
+    for way in args.way:
+        label, _, folder = way.partition("=")
+        if not label or not folder or label in folders:
+            parser.error(f"--way {way}: want a new NAME=FOLDER")
+        folders[label] = Path(folder)
+    if not folders:
+        parser.error("give --flow or --way")
+
     blocks = []
     try:
         for check in CHECKS:
             for corner, signoff_corner in CORNERS.items():
                 signoff = read_signoff(args.signoff / "timing" / args.mode / signoff_corner / "sta.tsv", check)
-                flow = read_flow(args.flow / f"final_ends_{check}_{corner}.txt")
-                title = f"{check}, flow {corner} against sign-off {args.mode} {signoff_corner} (ps)"
-                blocks.append(table_text(title, *compare(flow, signoff), flow, signoff, args.detail))
+                ways = {label: read_flow(folder / f"final_ends_{check}_{corner}.txt")
+                        for label, folder in folders.items()}
+                title = f"{check}, {corner} corner against sign-off {args.mode} {signoff_corner} (ps)"
+                blocks.append(table_text(title, *compare(ways, signoff), ways, signoff, args.detail))
     except ReportError as error:
         print(f"timing_gap: {error}", file=sys.stderr)
         return 1
