@@ -26,6 +26,9 @@ foreach corner $corners {
 
 set_dont_use $::env(FLOW_DONT_USE)
 
+# hold repair settings of the tool at hand
+set hold_repair_options [expr {[info exists ::env(FLOW_HOLD_REPAIR)] ? $::env(FLOW_HOLD_REPAIR) : ""}]
+
 # wire models
 # The clock is estimated on M5, where its trunks run, against the platform's average of all layers.
 source $platform/setRC.tcl

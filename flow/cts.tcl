@@ -223,7 +223,7 @@ estimate_parasitics -placement
 repair_design
 set setup_margin [expr {[info exists ::env(CTS_SETUP_MARGIN)] ? $::env(CTS_SETUP_MARGIN) : 10}]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # clock port buffers
 # A clock port whose pin lies below the clock layers gets a buffer right at the pin. The port's

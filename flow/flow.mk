@@ -176,34 +176,49 @@ FLOW_BLACK_BOXES := fakeregfile_*
 PYTHON_EXE ?= python3
 export FLOW_LIBS_SLOW FLOW_LIBS_FAST FLOW_LIBS_TYPICAL FLOW_FILL_CELLS
 
+# Extraction of a routed DEF as sign-off runs it, in the open timer's extractor: the layout tool's
+# own extractor read the top's long links up to 39 ps faster (runs/wdb_top_correlation.rst).
+# $(1) is the level, $(2) the DEF, $(3) the SPEF and $(4) a file to remove on failure.
+flow_extract = FLOW_INPUT=$(2) FLOW_OUTPUT=$(3).part \
+  FLOW_LEFS='$(KIT_LEF)/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS) $($(1)_MACRO_LEFS)' \
+  openroad -exit -no_splash -threads $(THREADS) flow/extract.tcl > $(basename $(3))_extract.log 2>&1 \
+  && mv $(3).part $(3) || { tail -5 $(basename $(3))_extract.log; rm -f $(4); exit 1; }
+
 define flow_back_end
 $$($(1)_OUT)/stamps/cts: $$($(1)_OUT)/5_place.odb FORCE
-	@STAMP_SETTINGS='$$($(1)_CTS_ENV)' flow/stamp.sh $$@ $$($(1)_OUT)/stamps/place flow/corners.tcl flow/cts.tcl
+	@STAMP_SETTINGS='$$($(1)_CTS_ENV) $$(FLOW_HOLD_REPAIR)' flow/stamp.sh $$@ $$($(1)_OUT)/stamps/place flow/corners.tcl flow/cts.tcl
 
 $$($(1)_OUT)/7_cts.odb: $$($(1)_OUT)/stamps/cts
 	$$($(1)_RUN) $$($(1)_CTS_ENV) FLOW_CORNERS='slow fast' FLOW_INPUT=$$($(1)_OUT)/5_place.odb FLOW_OUTPUT=$$@ \
 	  $$(PNR) -log $$($(1)_OUT)/7_cts.log flow/cts.tcl > /dev/null
 
 $$($(1)_OUT)/stamps/route: $$($(1)_OUT)/7_cts.odb FORCE
-	@STAMP_SETTINGS='$$($(1)_ROUTE_ENV) $$(FLOW_FILL_CELLS)' flow/stamp.sh $$@ $$($(1)_OUT)/stamps/cts flow/route.tcl $$(FLOW_ROUTE_HOOK)
+	@STAMP_SETTINGS='$$($(1)_ROUTE_ENV) $$(FLOW_FILL_CELLS) $$(FLOW_HOLD_REPAIR)' flow/stamp.sh $$@ $$($(1)_OUT)/stamps/cts flow/route.tcl $$(FLOW_ROUTE_HOOK)
 
 $$($(1)_OUT)/8_route.odb: $$($(1)_OUT)/stamps/route
 	$$($(1)_RUN) $$($(1)_ROUTE_ENV) FLOW_CORNERS='slow fast' FLOW_INPUT=$$($(1)_OUT)/7_cts.odb FLOW_OUTPUT=$$@ \
 	  $$(PNR) -log $$($(1)_OUT)/8_route.log flow/route.tcl > /dev/null
 
 $$($(1)_OUT)/stamps/eco: $$($(1)_OUT)/8_route.odb FORCE
-	@STAMP_SETTINGS='$$($(1)_ECO_ENV) $$(FLOW_FILL_CELLS)' flow/stamp.sh $$@ $$($(1)_OUT)/stamps/route flow/eco.tcl $$(FLOW_ECO_HOOK) $$(FLOW_ROUTE_HOOK)
+	@STAMP_SETTINGS='$$($(1)_ECO_ENV) $$(FLOW_FILL_CELLS) $$(FLOW_HOLD_REPAIR)' flow/stamp.sh $$@ $$($(1)_OUT)/stamps/route flow/eco.tcl \
+	  flow/write_def.tcl flow/extract.tcl $$(FLOW_ECO_HOOK) $$(FLOW_ROUTE_HOOK)
 
 $$($(1)_OUT)/9_eco.odb: $$($(1)_OUT)/stamps/eco
-	$$($(1)_RUN) $$($(1)_ECO_ENV) FLOW_CORNERS='slow fast' FLOW_INPUT=$$($(1)_OUT)/8_route.odb FLOW_OUTPUT=$$@ \
-	  $$(PNR) -log $$($(1)_OUT)/9_eco.log flow/eco.tcl > /dev/null
+	FLOW_INPUT=$$($(1)_OUT)/8_route.odb FLOW_OUTPUT=$$($(1)_OUT)/8_route.def \
+	  $$(PNR) -log $$($(1)_OUT)/8_route_def.log flow/write_def.tcl > /dev/null
+	$$(call flow_extract,$(1),$$($(1)_OUT)/8_route.def,$$($(1)_OUT)/8_route.spef,)
+	$$($(1)_RUN) $$($(1)_ECO_ENV) FLOW_CORNERS='slow fast' FLOW_INPUT=$$($(1)_OUT)/8_route.odb \
+	  FLOW_SPEF=$$($(1)_OUT)/8_route.spef FLOW_OUTPUT=$$@ $$(PNR) -log $$($(1)_OUT)/9_eco.log flow/eco.tcl > /dev/null
 
 $$($(1)_OUT)/stamps/final: $$($(1)_OUT)/9_eco.odb FORCE
-	@flow/stamp.sh $$@ $$($(1)_OUT)/stamps/eco flow/final.tcl
+	@flow/stamp.sh $$@ $$($(1)_OUT)/stamps/eco flow/final.tcl flow/extract.tcl flow/final_timing.tcl
 
 $$($(1)_OUT)/final.odb: $$($(1)_OUT)/stamps/final
 	$$($(1)_RUN) FLOW_CORNERS='slow fast' FLOW_INPUT=$$($(1)_OUT)/9_eco.odb FLOW_OUTPUT=$$@ \
 	  $$(PNR) -log $$($(1)_OUT)/final.log flow/final.tcl > /dev/null
+	$$(call flow_extract,$(1),$$($(1)_OUT)/final.def,$$($(1)_OUT)/final.spef,$$@)
+	$$($(1)_RUN) FLOW_CORNERS='slow fast' FLOW_INPUT=$$@ FLOW_SPEF=$$($(1)_OUT)/final.spef \
+	  $$(PNR) -log $$($(1)_OUT)/final_timing.log flow/final_timing.tcl > /dev/null || { rm -f $$@; exit 1; }
 
 $$($(1)_OUT)/final.def $$($(1)_OUT)/final.v $$($(1)_OUT)/final.spef: $$($(1)_OUT)/final.odb
 

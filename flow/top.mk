@@ -76,17 +76,17 @@ flow-all: wdb_top-all
 
 # Back end. The tree starts from the repair at global route, the top routes with its own script, and
 # the GDS takes the bank's own layout along with the kit's cells.
-wdb_top_CTS_ENV := CTS_MAX_SKEW=25 CTS_MAX_SLEW=45 CTS_MACRO_LEAD=70 CTS_HOLD_MARGIN=10 CTS_SETUP_MARGIN=25
+wdb_top_CTS_ENV := CTS_MAX_SKEW=25 CTS_MAX_SLEW=45 CTS_MACRO_LEAD=70 CTS_HOLD_MARGIN=0 CTS_SETUP_MARGIN=25
 # Setup is repaired 25 ps past zero after the tree, since sign-off's delay calculation reads the
 # long band wires up to 9% slower than the flow's.
-wdb_top_ROUTE_ENV := ROUTE_HOLD_MARGIN=10 ROUTE_SETUP_MARGIN=25
+wdb_top_ROUTE_ENV := ROUTE_HOLD_MARGIN=-15 ROUTE_SETUP_MARGIN=25
 # The ECO repairs to 50 ps, since the chains' gap to sign-off reached 35 to 39 ps on the layout
 # with the bank stubs, and its hold repair keeps that margin.
-wdb_top_ECO_ENV := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=50
+wdb_top_ECO_ENV := ECO_HOLD_MARGIN=3 ECO_SETUP_MARGIN=8 ECO_HOLD_SCRIPT=flow/top/return_hold.tcl
 WDB_BANK_GDS ?= $(BUILD)/wdb_bank/final.gds
 
 $(BUILD)/wdb_top/stamps/cts: $(BUILD)/wdb_top/6_repair.odb $(WDB_BANK_LIB_FAST) $(WDB_BANK_LIB_TYPICAL) FORCE
-	@STAMP_SETTINGS='$(wdb_top_CTS_ENV)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/repair \
+	@STAMP_SETTINGS='$(wdb_top_CTS_ENV) $(FLOW_HOLD_REPAIR)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/repair \
 	  flow/corners.tcl flow/cts.tcl flow/top/clock_delays.tcl $(WDB_BANK_LIB_FAST) $(WDB_BANK_LIB_TYPICAL)
 
 $(BUILD)/wdb_top/7_cts.odb: $(BUILD)/wdb_top/stamps/cts
@@ -94,25 +94,32 @@ $(BUILD)/wdb_top/7_cts.odb: $(BUILD)/wdb_top/stamps/cts
 	  $(PNR) -log $(BUILD)/wdb_top/7_cts.log flow/cts.tcl > /dev/null
 
 $(BUILD)/wdb_top/stamps/route: $(BUILD)/wdb_top/7_cts.odb FORCE
-	@STAMP_SETTINGS='$(wdb_top_ROUTE_ENV) $(FLOW_FILL_CELLS)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/cts flow/top/route.tcl $(FLOW_ROUTE_HOOK) $(FLOW_NET_LAYER_HOOK)
+	@STAMP_SETTINGS='$(wdb_top_ROUTE_ENV) $(FLOW_FILL_CELLS) $(FLOW_HOLD_REPAIR)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/cts flow/top/route.tcl $(FLOW_ROUTE_HOOK) $(FLOW_NET_LAYER_HOOK)
 
 $(BUILD)/wdb_top/8_route.odb: $(BUILD)/wdb_top/stamps/route
 	$(wdb_top_RUN) $(wdb_top_ROUTE_ENV) FLOW_CORNERS='slow fast' FLOW_INPUT=$(BUILD)/wdb_top/7_cts.odb FLOW_OUTPUT=$@ \
 	  $(PNR) -log $(BUILD)/wdb_top/8_route.log flow/top/route.tcl > /dev/null
 
 $(BUILD)/wdb_top/stamps/eco: $(BUILD)/wdb_top/8_route.odb FORCE
-	@STAMP_SETTINGS='$(wdb_top_ECO_ENV) $(FLOW_FILL_CELLS)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/route flow/eco.tcl $(FLOW_ECO_HOOK) $(FLOW_ROUTE_HOOK)
+	@STAMP_SETTINGS='$(wdb_top_ECO_ENV) $(FLOW_FILL_CELLS) $(FLOW_HOLD_REPAIR)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/route flow/eco.tcl \
+	  flow/write_def.tcl flow/extract.tcl flow/top/return_hold.tcl $(FLOW_ECO_HOOK) $(FLOW_ROUTE_HOOK)
 
 $(BUILD)/wdb_top/9_eco.odb: $(BUILD)/wdb_top/stamps/eco
-	$(wdb_top_RUN) $(wdb_top_ECO_ENV) FLOW_CORNERS='slow fast' FLOW_INPUT=$(BUILD)/wdb_top/8_route.odb FLOW_OUTPUT=$@ \
-	  $(PNR) -log $(BUILD)/wdb_top/9_eco.log flow/eco.tcl > /dev/null
+	FLOW_INPUT=$(BUILD)/wdb_top/8_route.odb FLOW_OUTPUT=$(BUILD)/wdb_top/8_route.def \
+	  $(PNR) -log $(BUILD)/wdb_top/8_route_def.log flow/write_def.tcl > /dev/null
+	$(call flow_extract,wdb_top,$(BUILD)/wdb_top/8_route.def,$(BUILD)/wdb_top/8_route.spef,)
+	$(wdb_top_RUN) $(wdb_top_ECO_ENV) FLOW_CORNERS='slow fast' FLOW_INPUT=$(BUILD)/wdb_top/8_route.odb \
+	  FLOW_SPEF=$(BUILD)/wdb_top/8_route.spef FLOW_OUTPUT=$@ $(PNR) -log $(BUILD)/wdb_top/9_eco.log flow/eco.tcl > /dev/null
 
 $(BUILD)/wdb_top/stamps/final: $(BUILD)/wdb_top/9_eco.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/eco flow/final.tcl
+	@flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/eco flow/final.tcl flow/extract.tcl flow/final_timing.tcl
 
 $(BUILD)/wdb_top/final.odb: $(BUILD)/wdb_top/stamps/final
 	$(wdb_top_RUN) FLOW_CORNERS='slow fast' FLOW_INPUT=$(BUILD)/wdb_top/9_eco.odb FLOW_OUTPUT=$@ \
 	  $(PNR) -log $(BUILD)/wdb_top/final.log flow/final.tcl > /dev/null
+	$(call flow_extract,wdb_top,$(BUILD)/wdb_top/final.def,$(BUILD)/wdb_top/final.spef,$@)
+	$(wdb_top_RUN) FLOW_CORNERS='slow fast' FLOW_INPUT=$@ FLOW_SPEF=$(BUILD)/wdb_top/final.spef \
+	  $(PNR) -log $(BUILD)/wdb_top/final_timing.log flow/final_timing.tcl > /dev/null || { rm -f $@; exit 1; }
 
 $(BUILD)/wdb_top/final.def $(BUILD)/wdb_top/final.v $(BUILD)/wdb_top/final.spef: $(BUILD)/wdb_top/final.odb
 
