@@ -262,7 +262,9 @@ endef
 # bank: tree skew, slew and SRAM clock lead at the slow corner, hold margins of each stage (ps)
 wdb_bank_CTS_ENV := CTS_MAX_SKEW=25 CTS_MAX_SLEW=45 CTS_MACRO_LEAD=70 CTS_HOLD_MARGIN=10
 wdb_bank_ROUTE_ENV := ROUTE_HOLD_MARGIN=5
-wdb_bank_ECO_ENV := ECO_HOLD_MARGIN=8
+# ECO margins: the gap to sign-off (0.1 ps) plus 3 ps, and for hold 5 ps more that flat timing
+# reads inside a bank (runs/wdb_top_correlation.rst).
+wdb_bank_ECO_ENV := ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=3
 $(eval $(call flow_back_end,wdb_bank))
 
 # The top reads the routed bank's views.

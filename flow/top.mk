@@ -76,12 +76,14 @@ flow-all: wdb_top-all
 
 # Back end. The tree starts from the repair at global route, the top routes with its own script, and
 # the GDS takes the bank's own layout along with the kit's cells.
+# Before routing, hold is repaired only where the estimates show a real miss, to 0 ps after the
+# tree and to -15 ps at global route. The estimates read the return chains up to 35 ps off either
+# way, and padding on them went to the shared ends of the chains. The ECO repairs hold on
+# extracted wires.
 wdb_top_CTS_ENV := CTS_MAX_SKEW=25 CTS_MAX_SLEW=45 CTS_MACRO_LEAD=70 CTS_HOLD_MARGIN=0 CTS_SETUP_MARGIN=25
-# Setup is repaired 25 ps past zero after the tree, since sign-off's delay calculation reads the
-# long band wires up to 9% slower than the flow's.
 wdb_top_ROUTE_ENV := ROUTE_HOLD_MARGIN=-15 ROUTE_SETUP_MARGIN=25
-# The ECO repairs to 50 ps, since the chains' gap to sign-off reached 35 to 39 ps on the layout
-# with the bank stubs, and its hold repair keeps that margin.
+# ECO margins: the worst gap to sign-off over the path classes at the binding corner plus 3 ps,
+# 4.2 + 3 ps for setup and 0.1 + 3 ps for hold (runs/wdb_top_correlation.rst).
 wdb_top_ECO_ENV := ECO_HOLD_MARGIN=3 ECO_SETUP_MARGIN=8 ECO_HOLD_SCRIPT=flow/top/return_hold.tcl
 WDB_BANK_GDS ?= $(BUILD)/wdb_bank/final.gds
 
