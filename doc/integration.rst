@@ -209,19 +209,33 @@ The hand-off SDC of each mode and corner holds these budgets as plain delays fro
 edge at the pin. The project's SDC counts them from one register near the mean arrival, and the
 timer reads that register's late arrival for input setup and output hold and its early arrival
 for input hold and output setup. The hand-off SDC adds those arrivals in, and its header names
-the register and its arrivals. For example, at SS the reference on clk arrives at 440.7 ps
-(early) to 508.2 ps (late), so host_wr_valid gets an input delay of 380 + 508.2 = 888.2 ps for
-setup and 440.7 ps for hold, and host_wr_ready an output delay of 380 - 440.7 = -60.7 ps for
-setup and -508.2 ps for hold (``wdb_top_func_ss.sdc``).
+the register and its arrivals.
+
+An output check against the reference register also gets a credit from the timer. The output's
+register and the reference register share the clock tree down to the buffer where they branch,
+and the 5% derate cannot make that shared path late for one and early for the other (clock
+reconvergence pessimism). A plain delay has no shared path, so the hand-off SDC puts the credit
+back into each output delay, port by port, as the timer gives it for that port's register. The
+credit ranges from a few ps for a register that branches off near the root to nearly the whole
+early-to-late spread of the reference for one in the reference's own branch, so one figure for
+a clock would be too large for some ports and too small for others. A port with several
+registers would take the least credit among them. For example, at SS the reference on clk
+arrives at 440.7 ps (early) to 508.2 ps (late), so host_wr_valid gets an input delay of
+380 + 508.2 = 888.2 ps for setup and 440.7 ps for hold. The register of host_wr_ready has a
+credit of 28.3 ps, so that port gets an output delay of 380 - 440.7 - 28.3 = -89.0 ps for setup
+and -(508.2 - 28.3) = -479.8 ps for hold (``wdb_top_func_ss.sdc``, whose header gives each
+clock's range of credits, 7.0 to 43.7 ps on clk).
 
 Each hand-off SDC is read again in a fresh session with only the libraries, the hand-off netlist
-and SPEF, and must read without a message and give the port slacks of the project's SDC
-(``build/handoff/LEVEL/checks/``). Inputs agree within 0.01 ps. Outputs read worse, because the
-timer's credit for the clock path that an output register shares with the reference register
-is gone. The largest difference is 28.3 ps, on output hold at the top at SS (+29.5 ps against
-+57.8 ps, ``checks/sdc_func_ss.txt``), and the only slack that turns negative is output hold at
-the top at FF (-1.6 ps against +17.2 ps, ``checks/sdc_func_ff.txt``). The sign-off figure stands, and the hand-off SDC errs on the
-block's side.
+and SPEF, and must read without a message (``build/handoff/LEVEL/checks/``). Every input and
+output port must then read the setup and hold slack that the project's SDC gives it within
+0.5 ps either way, and no slack may be negative where the project's SDC has none. A port with
+several registers may read worse by the spread of their credits. ``make handoff-sdc-test`` shows
+the check failing on the project's SDC itself, on budgets without the clock arrival and on
+output delays with 5 ps more credit than the timer gives. At both levels, in both modes and at
+every corner, each port reads within 0.01 ps of the project's SDC, so the worst slacks are the
+sign-off ones. At the top the worst output hold is +57.8 ps at SS and +17.2 ps at FF
+(``checks/sdc_func_ss.txt``, ``checks/sdc_func_ff.txt``).
 
 Resets
 ------

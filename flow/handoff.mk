@@ -181,12 +181,17 @@ rules-check-test:
 	  echo "rules-check-test: $$1 fails with every kind of exception"; \
 	done
 
-# The SDC check must fail on the project's own SDC, which sources other files, and on budgets
-# written as numbers without the clock arrival.
-HANDOFF_SDC_BAD := constraints/wdb_bank.func.sdc tests/cases/handoff_unresolved.sdc
+# The SDC check must fail on the project's own SDC, which sources other files, on budgets written
+# as numbers without the clock arrival, and on output delays with more clock path credit than the
+# timer gives.
+HANDOFF_SDC_BAD := constraints/wdb_bank.func.sdc tests/cases/handoff_unresolved.sdc $(HANDOFF)/tests/handoff_optimistic.sdc
+
+$(HANDOFF)/tests/handoff_optimistic.sdc: $(call handoff_sdc,wdb_bank,func,ss) tests/cases/handoff_optimistic.awk
+	@mkdir -p $(@D)
+	awk -f tests/cases/handoff_optimistic.awk $< > $@
 
 .PHONY: handoff-sdc-test
-handoff-sdc-test: $(HANDOFF)/wdb_bank/wdb_bank.v $(HANDOFF)/wdb_bank/wdb_bank_ss.spef $(call handoff_sdc,wdb_bank,func,ss)
+handoff-sdc-test: $(HANDOFF)/wdb_bank/wdb_bank.v $(HANDOFF)/wdb_bank/wdb_bank_ss.spef $(HANDOFF_SDC_BAD)
 	@mkdir -p $(HANDOFF)/tests
 	@for sdc in $(HANDOFF_SDC_BAD); do \
 	  report=$(HANDOFF)/tests/$$(basename $$sdc .sdc).txt; rm -f $$report.part; \
