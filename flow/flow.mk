@@ -229,7 +229,7 @@ $$($(1)_OUT)/$(1).lef: $$($(1)_OUT)/final.odb flow/views.tcl
 	$$($(1)_RUN) FLOW_CORNERS=slow FLOW_INPUT=$$< FLOW_VIEW=lef FLOW_OUTPUT=$$@ \
 	  $$(PNR) -log $$($(1)_OUT)/view_lef.log flow/views.tcl > /dev/null
 
-$$($(1)_OUT)/$(1)_%.lib: $$($(1)_OUT)/final.odb flow/views.tcl $$($(1)_SDC) $$($(1)_SDC_SOURCES)
+$$($(1)_OUT)/$(1)_%.lib: $$($(1)_OUT)/final.odb flow/views.tcl flow/model_sdc.tcl $$($(1)_SDC) $$($(1)_SDC_SOURCES)
 	$$($(1)_RUN) FLOW_CORNERS=$$(view_corner_$$*) FLOW_INPUT=$$< FLOW_SPEF=$$($(1)_OUT)/final.spef \
 	  FLOW_VIEW=lib FLOW_LIBRARY=$(1)_$$* FLOW_OUTPUT=$$@ SDC_NO_BOUNDARY=1 \
 	  $$(PNR) -log $$($(1)_OUT)/view_$$*.log flow/views.tcl > /dev/null

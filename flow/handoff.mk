@@ -63,7 +63,7 @@ endef
 # timing model of one mode at one corner, from that corner's hand-off SDC
 define handoff_lib_rules
 $(HANDOFF)/$(1)/stamps/lib_$(2)_$(3): $(HANDOFF)/$(1)/stamps/sdc_$(2)_$(3) FORCE
-	@flow/stamp.sh $$@ $(HANDOFF)/$(1)/stamps/sdc_$(2)_$(3) flow/handoff_views.tcl
+	@flow/stamp.sh $$@ $(HANDOFF)/$(1)/stamps/sdc_$(2)_$(3) flow/handoff_views.tcl flow/model_sdc.tcl
 
 $(call handoff_lib,$(1),$(2),$(3)): $(HANDOFF)/$(1)/stamps/lib_$(2)_$(3) $(call handoff_sdc,$(1),$(2),$(3))
 	$$(call handoff_run,$(1),$(3)) FLOW_VIEW=lib HANDOFF_SDC=$(call handoff_sdc,$(1),$(2),$(3)) FLOW_OUTPUT=$$@ \

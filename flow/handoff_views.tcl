@@ -6,23 +6,12 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set output $::env(FLOW_OUTPUT)
 
-# Liberty model
-# The model reads the hand-off SDC of its mode and corner without the neighbours' drivers and
-# loads, because a driving cell would be counted into every arc of the model.
+# Liberty model, from the hand-off SDC of its mode and corner
 if {$::env(FLOW_VIEW) eq "lib"} {
+  source flow/model_sdc.tcl
   read_spef $::env(FLOW_SPEF)
-  set source [open $::env(HANDOFF_SDC)]
-  set lines [split [read $source] \n]
-  close $source
-  set model_sdc $::env(HANDOFF_WORK)/[file tail $output].sdc
-  set sdc [open $model_sdc w]
-  foreach line $lines {
-    if {[regexp {^set_(driving_cell|load) } $line]} continue
-    puts $sdc $line
-  }
-  close $sdc
   set ::clock_tree_built 1
-  read_sdc $model_sdc
+  read_model_sdc $::env(HANDOFF_SDC) $::env(HANDOFF_WORK)/[file tail $output].sdc
   set_propagated_clock [all_clocks]
   report_clock_min_period
   write_timing_model -library_name [file rootname [file tail $output]] -cell_name $::env(FLOW_TOP) $output

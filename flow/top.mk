@@ -142,7 +142,7 @@ $(BUILD)/wdb_top/wdb_top.lef: $(BUILD)/wdb_top/final.odb flow/views.tcl
 	$(wdb_top_RUN) FLOW_CORNERS=slow FLOW_INPUT=$< FLOW_VIEW=lef FLOW_OUTPUT=$@ \
 	  $(PNR) -log $(BUILD)/wdb_top/view_lef.log flow/views.tcl > /dev/null
 
-$(BUILD)/wdb_top/wdb_top_%.lib: $(BUILD)/wdb_top/final.odb flow/views.tcl $(wdb_top_SDC) $(WDB_BANK_LIB_FAST) $(WDB_BANK_LIB_TYPICAL)
+$(BUILD)/wdb_top/wdb_top_%.lib: $(BUILD)/wdb_top/final.odb flow/views.tcl flow/model_sdc.tcl $(wdb_top_SDC) $(WDB_BANK_LIB_FAST) $(WDB_BANK_LIB_TYPICAL)
 	$(wdb_top_RUN) FLOW_CORNERS=$(view_corner_$*) FLOW_INPUT=$< FLOW_SPEF=$(BUILD)/wdb_top/final.spef \
 	  FLOW_VIEW=lib FLOW_LIBRARY=wdb_top_$* FLOW_OUTPUT=$@ \
 	  $(PNR) -log $(BUILD)/wdb_top/view_$*.log flow/views.tcl > /dev/null

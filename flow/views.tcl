@@ -11,10 +11,10 @@ if {$::env(FLOW_VIEW) eq "lef"} {
 }
 
 # One corner a session, since with several loaded every view gets the slow clock-to-output.
-# The SDC leaves out the drivers and loads of the boundary, which the top's own timing adds;
-# a driving cell here would be counted into every arc of the model.
+# The drivers and loads of the boundary stay out, and the level above adds its own.
+source flow/model_sdc.tcl
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_model_sdc $::env(FLOW_SDC) $::env(FLOW_OUTPUT).sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(FLOW_SPEF)
 report_clock_min_period
