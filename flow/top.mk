@@ -87,7 +87,7 @@ WDB_BANK_GDS ?= $(BUILD)/wdb_bank/final.gds
 
 $(BUILD)/wdb_top/stamps/cts: $(BUILD)/wdb_top/6_repair.odb $(WDB_BANK_LIB_FAST) $(WDB_BANK_LIB_TYPICAL) FORCE
 	@STAMP_SETTINGS='$(wdb_top_CTS_ENV)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/repair \
-	  flow/corners.tcl flow/cts.tcl flow/top/clock_delays.tcl $(WDB_BANK_LIB_FAST) $(WDB_BANK_LIB_TYPICAL)
+	  flow/corners.tcl flow/cts.tcl $(WDB_BANK_LIB_FAST) $(WDB_BANK_LIB_TYPICAL)
 
 $(BUILD)/wdb_top/7_cts.odb: $(BUILD)/wdb_top/stamps/cts
 	$(wdb_top_RUN) $(wdb_top_CTS_ENV) FLOW_CORNERS='slow fast' FLOW_INPUT=$(BUILD)/wdb_top/6_repair.odb FLOW_OUTPUT=$@ \
