@@ -89,7 +89,7 @@ WDB_BANK_GDS ?= $(BUILD)/wdb_bank/final.gds
 
 $(BUILD)/wdb_top/stamps/cts: $(BUILD)/wdb_top/6_repair.odb $(WDB_BANK_LIB_FAST) $(WDB_BANK_LIB_TYPICAL) FORCE
 	@STAMP_SETTINGS='$(wdb_top_CTS_ENV) $(FLOW_HOLD_REPAIR)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/repair \
-	  flow/corners.tcl flow/cts.tcl flow/top/clock_delays.tcl $(WDB_BANK_LIB_FAST) $(WDB_BANK_LIB_TYPICAL)
+	  flow/corners.tcl flow/cts.tcl $(WDB_BANK_LIB_FAST) $(WDB_BANK_LIB_TYPICAL)
 
 $(BUILD)/wdb_top/7_cts.odb: $(BUILD)/wdb_top/stamps/cts
 	$(wdb_top_RUN) $(wdb_top_CTS_ENV) FLOW_CORNERS='slow fast' FLOW_INPUT=$(BUILD)/wdb_top/6_repair.odb FLOW_OUTPUT=$@ \
@@ -151,7 +151,7 @@ $(BUILD)/wdb_top/wdb_top.lef: $(BUILD)/wdb_top/final.odb flow/views.tcl
 	$(wdb_top_RUN) FLOW_CORNERS=slow FLOW_INPUT=$< FLOW_VIEW=lef FLOW_OUTPUT=$@ \
 	  $(PNR) -log $(BUILD)/wdb_top/view_lef.log flow/views.tcl > /dev/null
 
-$(BUILD)/wdb_top/wdb_top_%.lib: $(BUILD)/wdb_top/final.odb flow/views.tcl $(wdb_top_SDC) $(WDB_BANK_LIB_FAST) $(WDB_BANK_LIB_TYPICAL)
+$(BUILD)/wdb_top/wdb_top_%.lib: $(BUILD)/wdb_top/final.odb flow/views.tcl flow/model_sdc.tcl $(wdb_top_SDC) $(WDB_BANK_LIB_FAST) $(WDB_BANK_LIB_TYPICAL)
 	$(wdb_top_RUN) FLOW_CORNERS=$(view_corner_$*) FLOW_INPUT=$< FLOW_SPEF=$(BUILD)/wdb_top/final.spef \
 	  FLOW_VIEW=lib FLOW_LIBRARY=wdb_top_$* FLOW_OUTPUT=$@ \
 	  $(PNR) -log $(BUILD)/wdb_top/view_$*.log flow/views.tcl > /dev/null
