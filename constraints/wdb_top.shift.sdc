@@ -63,6 +63,11 @@ set_input_delay {*}$link_clock -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$link_clock -max 2000 [get_ports {scan_out[35]}]
 set_output_delay {*}$link_clock -min 0 [get_ports {scan_out[35]}]
 
+# scan_en has the chains' budget. Held at 1, it times nothing here, but the scan enable check
+# reads this delay and bounds the scan_en tree to the rest of the period.
+set_input_delay {*}$host_clock -max 2000 [get_ports scan_en]
+set_input_delay {*}$host_clock -min 0 [get_ports scan_en]
+
 # resets
 # rst_n and lrst_n are asynchronous at the pins and feed only two-flop synchronizers in both domains.
 # The zero input delay just gives their paths a start. They are bounded to one shift period and have

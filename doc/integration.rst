@@ -196,6 +196,11 @@ host_fwd and host_wack have no ready, so the home agent must take one of each ev
      - 100 ps
      - 2000 ps
      - 0 ps
+   * - scan_en
+     - clk
+     - held at 0
+     - 2000 ps
+     - 0 ps
    * - rst_n, lrst_n
      - asynchronous
      - 952 ps to the synchronizers

@@ -768,6 +768,13 @@ so no chain changes clock. Bank b uses chains 4b to 4b + 3, and all 36 reach
 the top's ports. No chain ends on the first stage of a synchronizer. Chains
 are stitched by location in the layout, and the RTL ties scan_out to 0.
 
+Sign-off holds scan_en at 0 in the functional mode and at 1 in shift, so the
+switch between shift and capture is timed apart (``make scan-enable``). The
+tester gets the chains' 2 ns of the 10 ns shift period to drive scan_en, and a
+bank leaves 6 ns of it outside, as for every bank pin. At SS the scan_en tree
+must therefore reach every SE pin of a scan flop or clock gate within 8 ns of
+the top's port, and within 4 ns of a bank's pin when the bank is timed alone.
+
 Manufacturability rules
 =======================
 

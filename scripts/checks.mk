@@ -240,9 +240,58 @@ flat-timing-test: $(FLAT_BANK_RUN)/layout/final.v
 	@cat $(FLAT_DIR)/tight.txt
 	@echo "flat-timing-test: the negative slack was found"
 
+# scan enable tree
+# Sign-off holds scan_en in both modes, so its own switch is timed here, at the slow corner: from
+# the port to every SE pin of the scan flops and clock gates, within the shift period less the
+# port's input budget in the shift SDC. The bank is read from its routed database. The top is read
+# flat from both final netlists, with the bank's parasitics at each instance, so that the path
+# runs through the top's tree and on through each bank's own.
+SCAN_ENABLE_DIR := $(BUILD)/checks/scan_enable
+
+# $(1) label, $(2) shift SDC, $(3) database (empty for the flat top), $(4) SPEF, then the
+# design's other settings
+scan_enable = SCAN_ENABLE_LIBS='$(FLOW_LIBS) $(SRAM_LIB)' SCAN_ENABLE_LABEL=$(1) SCAN_ENABLE_SDC=$(2) \
+  SCAN_ENABLE_DB=$(3) SCAN_ENABLE_SPEF=$(4) $(5) SCAN_ENABLE_REPORT=$(SCAN_ENABLE_DIR)/$(1).txt \
+  $(PNR) -log $(SCAN_ENABLE_DIR)/$(1).log scripts/scan_enable.tcl > /dev/null
+scan_enable_bank = $(call scan_enable,$(1),$(2),$(3),$(4),SCAN_ENABLE_NETLISTS= SCAN_ENABLE_TOP= SCAN_ENABLE_BLOCK=)
+scan_enable_top = $(call scan_enable,wdb_top,constraints/wdb_top.shift.sdc,,$(BUILD)/wdb_top/final.spef, \
+  SCAN_ENABLE_NETLISTS='$(BUILD)/wdb_bank/final.v $(BUILD)/wdb_top/final.v' SCAN_ENABLE_TOP=wdb_top \
+  SCAN_ENABLE_BLOCK=wdb_bank SCAN_ENABLE_BLOCK_SPEF=$(BUILD)/wdb_bank/final.spef)
+
+.PHONY: scan-enable scan-enable-test
+scan-enable:
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	@rm -f $(SCAN_ENABLE_DIR)/wdb_bank.txt $(SCAN_ENABLE_DIR)/wdb_top.txt
+	@failed=0; \
+	$(call scan_enable_bank,wdb_bank,constraints/wdb_bank.shift.sdc,$(BUILD)/wdb_bank/final.odb,$(BUILD)/wdb_bank/final.spef) || failed=1; \
+	$(scan_enable_top) || failed=1; \
+	for level in wdb_bank wdb_top; do \
+	  cat $(SCAN_ENABLE_DIR)/$$level.txt 2>/dev/null || { echo "FAIL $$level: no result"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# The check must fail on a budget that leaves 100 ps of the shift period, on the bank's floorplan
+# database, which has clock gates but no scan flops yet, and on a SPEF that is not there.
+scan-enable-test:
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	@rm -f $(SCAN_ENABLE_DIR)/tight.txt
+	@if $(call scan_enable_bank,tight,tests/cases/scan_enable_tight.sdc,$(BUILD)/wdb_bank/final.odb,$(BUILD)/wdb_bank/final.spef); then \
+	  echo "scan-enable-test: the check passed a budget of 9900 ps"; exit 1; fi
+	@grep -q '^FAIL tight: .* limit 100.0 ps' $(SCAN_ENABLE_DIR)/tight.txt && grep -q '^late ' $(SCAN_ENABLE_DIR)/tight.txt || \
+	  { echo "scan-enable-test: no late SE pin reported"; exit 1; }
+	@head -n 3 $(SCAN_ENABLE_DIR)/tight.txt
+	@if $(call scan_enable_bank,unscanned,constraints/wdb_bank.shift.sdc,$(BUILD)/wdb_bank/2_floorplan.odb,$(BUILD)/wdb_bank/final.spef) 2>&1; then \
+	  echo "scan-enable-test: the check passed a level with no scan flop"; exit 1; fi
+	@grep -q 'no SE pin of a scan flop' $(SCAN_ENABLE_DIR)/unscanned.log || { echo "scan-enable-test: no scan flop not reported"; exit 1; }
+	@grep -m 1 -o 'no SE pin of a scan flop.*' $(SCAN_ENABLE_DIR)/unscanned.log
+	@if $(call scan_enable_bank,unread,constraints/wdb_bank.shift.sdc,$(BUILD)/wdb_bank/final.odb,$(SCAN_ENABLE_DIR)/missing.spef) 2>&1; then \
+	  echo "scan-enable-test: the check passed without parasitics"; exit 1; fi
+	@grep -m 1 'ERROR' $(SCAN_ENABLE_DIR)/unread.log
+	@echo "scan-enable-test: the short budget, the level without scan flops and the missing SPEF failed"
+
 # The checks of the project's own that sign-off runs beside the command, each with its failing case.
 OWN_CHECKS := floorplan-test floorplan-check slvt-test slvt-share scan-shift scan-shift-test \
-  reset-x reset-x-test flat-timing-test flat-timing
+  reset-x reset-x-test flat-timing-test flat-timing scan-enable-test scan-enable
 
 # Survivor 28 by induction on host_issue_miter, and a wrong mark index that the same proof
 # must find apart at the ports (exit 1 of the script; a proof or no answer fails the target).
