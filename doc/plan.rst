@@ -1165,6 +1165,36 @@ reset_core to fail. The run fails after the opening, 10 µs in::
   ERROR 10017.420 ns: core reset, before the RwD sweep: still busy after 3000 cycles (2 reads open, 2 writes not sent, 0 RwDs outstanding, 4 host items queued)
   ERROR 12017.572 ns: nothing moved at any port for 6000 cycles
 
+Since the return rule and the return probe wait for the first reset, ``make
+return-checks-test`` shows that each still fires after it. Each has a fault of
+its own, patched into a copy of the RTL and run as seed 1 of reset_core, which
+opens with rst_n alone. For the rule, the drain's byte enables are cleared in
+reset but stay set once a drain has gone
+(``tests/cases/return_rule_bad.patch``). For the probe, the RwD FIFO takes each
+drain's tag with the lowest entry bit inverted
+(``tests/cases/return_probe_bad.patch``). The run must fail, and the first
+message of the check must come after the bench's report of the first reset,
+which is released 16.3 ns in.
+
+.. list-table:: make return-checks-test
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - check
+     - first message
+     - messages in the run
+   * - return rule
+     - 36.652 ns, ``u_bank2``
+     - 84,802, from the first drain of each bank on, outside resets
+   * - return probe
+     - 41.5 ns, RwD tag 0141
+     - 260, until the bench stops the run
+
+The first messages read::
+
+  ERROR: tb/wdb_return_rule.sv:43: wdb_top_tb.dut.u_bank2.u_return_rule: drain fields not 0 while drn_valid is low: line 00000000000 entry 0 gen 0 be ffffffffffffffff partial 0 poison 0 data 0000...
+  ERROR: tb/wdb_return_probe.sv:245: return probe: RwD with tag 0141 left, but no bank returned that drain
+
 Review cases
 ------------
 

@@ -200,6 +200,35 @@ reset-x-test:
 	@grep '^reset-x' $(RESET_DIR)/bad/run.log
 	@echo "reset-x-test: the unknown link_req_valid was found"
 
+# return rule and probe
+# Both wait for the bank's first reset before they judge anything, so each must still fire on a
+# fault that comes after it: drain byte enables that stay set once the drain has gone (the rule)
+# and RwDs that leave with another entry's tag (the probe). Each fault is patched into a copy of
+# the RTL and run as the reset_core run of bench-reset-random, from a random start with a reset of
+# rst_n alone first. The run must fail, and the check's first message must follow the report of
+# that first reset.
+RETURN_DIR := $(BUILD)/bench/return_checks
+RETURN_MESSAGE_rule := drain fields not 0 while drn_valid is low
+RETURN_MESSAGE_probe := return probe: RwD with tag .* left, but no bank returned that drain
+
+.PHONY: return-checks-test return-rule-test return-probe-test
+return-checks-test: return-rule-test return-probe-test
+
+return-rule-test return-probe-test: return-%-test:
+	@rm -rf $(RETURN_DIR)/$* && mkdir -p $(RETURN_DIR)/$*
+	@cp -r rtl $(RETURN_DIR)/$*/
+	@patch -s -p1 -d $(RETURN_DIR)/$* < tests/cases/return_$*_bad.patch
+	@printf '%s\n' $(addprefix $(RETURN_DIR)/$*/,$(TOP_TB_RTL)) $(TOP_TB_SIM) $(TOP_TB_SRC) > $(RETURN_DIR)/$*/top.f
+	@if $(call reset_random_run,top,reset_core,core$(comma)both,1,$(RETURN_DIR)/$*/top.f,$(RETURN_DIR)/$*/run.log); then \
+	  echo "return-$*-test: the run passed tests/cases/return_$*_bad.patch"; exit 1; fi
+	@awk -v message='$(RETURN_MESSAGE_$*)' ' \
+	  /^opening reset/ && !reset { reset = NR; print } \
+	  $$0 ~ message && !fired { fired = NR; print; getline; print } \
+	  END { if (!fired) { print "return-$*-test: the $* never fired"; exit 1 } \
+	        if (!reset || fired < reset) { print "return-$*-test: the $* fired before the first reset"; exit 1 } }' \
+	  $(RETURN_DIR)/$*/run.log
+	@echo "return-$*-test: the $* fired after the first reset, $$(grep -c -- '$(RETURN_MESSAGE_$*)' $(RETURN_DIR)/$*/run.log) times"
+
 # flat timing
 # The top with each bank's netlist and parasitics at its instance, in one session a mode and a
 # corner, from the netlists and parasitics of each level's sign-off run. The corners are spelt
