@@ -2,12 +2,12 @@
 Aktobe-WDB design review
 =========================
 
-The plan was reviewed twice by reviewers who had no part in it and worked
-concrete cases through it. Each row below is a fault they could show, and
-each was fixed in the plan before the RTL. Every run named below exists. The
-bench and model runs pass. Layout runs give their result where it is not a
-pass. The stimulus and checks of each test are in Aktobe-WDB
-plan, section Review cases.
+The plan was reviewed against concrete cases, each worked through it step by
+step, once and then a second time. Each row below is a case that showed a
+fault, and each fault was fixed in the plan before the RTL. Every run named
+below exists. The bench and model runs pass. Layout runs give their result
+where it is not a pass. The stimulus and checks of each test are in
+Aktobe-WDB plan, section Review cases.
 
 .. list-table::
    :header-rows: 1
