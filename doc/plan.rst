@@ -768,6 +768,13 @@ so no chain changes clock. Bank b uses chains 4b to 4b + 3, and all 36 reach
 the top's ports. No chain ends on the first stage of a synchronizer. Chains
 are stitched by location in the layout, and the RTL ties scan_out to 0.
 
+Sign-off holds scan_en at 0 in the functional mode and at 1 in shift, so the
+switch between shift and capture is timed apart (``make scan-enable``). The
+tester gets the chains' 2 ns of the 10 ns shift period to drive scan_en, and a
+bank leaves 6 ns of it outside, as for every bank pin. At SS the scan_en tree
+must therefore reach every SE pin of a scan flop or clock gate within 8 ns of
+the top's port, and within 4 ns of a bank's pin when the bank is timed alone.
+
 Manufacturability rules
 =======================
 
@@ -1157,6 +1164,36 @@ reset_core to fail. The run fails after the opening, 10 µs in::
 
   ERROR 10017.420 ns: core reset, before the RwD sweep: still busy after 3000 cycles (2 reads open, 2 writes not sent, 0 RwDs outstanding, 4 host items queued)
   ERROR 12017.572 ns: nothing moved at any port for 6000 cycles
+
+Since the return rule and the return probe wait for the first reset, ``make
+return-checks-test`` shows that each still fires after it. Each has a fault of
+its own, patched into a copy of the RTL and run as seed 1 of reset_core, which
+opens with rst_n alone. For the rule, the drain's byte enables are cleared in
+reset but stay set once a drain has gone
+(``tests/cases/return_rule_bad.patch``). For the probe, the RwD FIFO takes each
+drain's tag with the lowest entry bit inverted
+(``tests/cases/return_probe_bad.patch``). The run must fail, and the first
+message of the check must come after the bench's report of the first reset,
+which is released 16.3 ns in.
+
+.. list-table:: make return-checks-test
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - check
+     - first message
+     - messages in the run
+   * - return rule
+     - 36.652 ns, ``u_bank2``
+     - 84,802, from the first drain of each bank on, outside resets
+   * - return probe
+     - 41.5 ns, RwD tag 0141
+     - 260, until the bench stops the run
+
+The first messages read::
+
+  ERROR: tb/wdb_return_rule.sv:43: wdb_top_tb.dut.u_bank2.u_return_rule: drain fields not 0 while drn_valid is low: line 00000000000 entry 0 gen 0 be ffffffffffffffff partial 0 poison 0 data 0000...
+  ERROR: tb/wdb_return_probe.sv:245: return probe: RwD with tag 0141 left, but no bank returned that drain
 
 Review cases
 ------------
