@@ -46,14 +46,24 @@ had changed (4 threads).
      - routed netlist with the stitched scan chains, fill and taps included
    * - parasitics
      - ``LEVEL_ss.spef``, ``LEVEL_ff.spef``
-     - the kit has one set of extraction rules, so max RC (SS) and min RC (FF) are the same
-       extraction
+     - extracted from the routed DEF with the open extractor and the settings that sign-off
+       uses. The kit has one set of extraction rules, so max RC (SS) and min RC (FF) are the
+       same extraction
    * - constraints
      - ``LEVEL_{func,shift}_{ss,tt,ff}.sdc``
      - standalone, port budgets as numbers (see Port timing)
    * - scan chains
      - ``LEVEL_chains.txt``
      - every chain in shift order, traced from the routed database
+
+Up to release 1.1 the SPEFs and the timing models came from the layout tool's own extractor,
+which read the top's long links up to 39 ps faster than sign-off (run record "Flow timing
+correlated with sign-off"). From release 1.2 every view reads the extraction that sign-off
+makes. On the same bank layout the bank's models changed by these amounts (new minus old): clock
+to output -7.9 to +1.0 ps at SS and -3.7 to +2.5 ps at FF, setup and hold checks within 3.8 ps,
+and the minimum period 9.4 ps shorter at SS. An integrator who kept the release 1.1 views would
+read the bank's outputs up to 3.7 ps late at FF, which is optimistic for hold downstream. The
+views of both releases must not be mixed.
 
 The top's timing models cover the functional mode. Shift mode has models of its own,
 ``wdb_top_shift_*.lib``, in which the scan ports are timed with scan_en at 1. The functional
