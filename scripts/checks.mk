@@ -173,6 +173,30 @@ scan-shift-test: $(SCAN_DIR)/chains.txt $(SCAN_DIR)/cells.v $(SCAN_DIR)/wdb_bank
 	done
 	@echo "scan-shift-test: the broken chains were found in the bank and in the top"
 
+# hold buffers by class
+# Each hold buffer of a final netlist is put in a class by where its string of buffers ends: the SI
+# pin of a scan flop or the D pin of a lockup latch (scan), an output port or a string that starts
+# at an input port (port), or anything else (functional). A string that ends both at scan pins
+# and in the logic counts as functional.
+HOLD_LEFS := $(FLOW_CELL_LEFS) $(SRAM_LEF) $(WDB_BANK_LEF)
+HOLD_NETLISTS ?= wdb_bank=$(BUILD)/wdb_bank/final.v wdb_top=$(BUILD)/wdb_top/final.v
+
+.PHONY: hold-classes hold-classes-test
+hold-classes:
+	@mkdir -p $(BUILD)/checks
+	scripts/hold_classes.py $(addprefix --lef ,$(HOLD_LEFS)) --report $(BUILD)/checks/hold_classes.txt \
+	  --list $(BUILD)/checks/hold_buffers.txt $(HOLD_NETLISTS)
+
+# The count must fail on a netlist that it cannot read.
+hold-classes-test:
+	@mkdir -p $(BUILD)/checks
+	@if scripts/hold_classes.py $(addprefix --lef ,$(FLOW_CELL_LEFS)) bad=tests/cases/hold_bad.v \
+	  > /dev/null 2> $(BUILD)/checks/hold_bad.txt; then echo "hold-classes-test: the count read a bad netlist"; exit 1; fi
+	@grep -q 'statement not understood' $(BUILD)/checks/hold_bad.txt || \
+	  { echo "hold-classes-test: wrong failure"; cat $(BUILD)/checks/hold_bad.txt; exit 1; }
+	@cat $(BUILD)/checks/hold_bad.txt
+	@echo "hold-classes-test: the count failed on the bad netlist"
+
 # outputs after reset
 # A short four-state run of the top RTL from power-up, in which no valid or ready output may be
 # unknown from the middle of the reset on.
