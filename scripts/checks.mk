@@ -81,7 +81,7 @@ $(addprefix floorplan-check-,$(LEVELS)): floorplan-check-%: $(BUILD)/%/2_floorpl
 	@grep '^figure' $(BUILD)/checks/$*_place.txt
 
 # The check must fail on a bank and on a top that hold one exception of each kind.
-FLOOR_BAD_wdb_bank := utilization keep_out pin_side orientation layer chain chain_clock chain_count
+FLOOR_BAD_wdb_bank := utilization keep_out pin_side orientation layer chain chain_clock chain_count lockup
 FLOOR_BAD_wdb_top := orientation channel outline chain_count
 
 .PHONY: floorplan-test $(addprefix floorplan-test-,$(LEVELS))

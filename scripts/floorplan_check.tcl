@@ -297,8 +297,10 @@ if {$role eq "top"} {
 }
 
 # scan chains
-# A chain runs from scan_in[i] through buffers and the SI pins of scan flops (or through a
-# block's own chain) to scan_out[i].
+# A chain runs from scan_in[i] through buffers, the SI pins of scan flops and lockup latches (or
+# through a block's own chain) to scan_out[i]. Where it passes between flops on different clock
+# nets, a latch on the launching flop's clock net must stand between them. Only the floorplan and
+# placed databases are checked, where a branch is still one net.
 source scripts/scan_trace.tcl
 set scan_flops [lmap inst [$block getInsts] {expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}}]
 if {![llength $scan_flops] && $stage eq "floorplan"} {
@@ -311,6 +313,8 @@ if {![llength $scan_flops] && $stage eq "floorplan"} {
   set own_chains 0
   set block_chains 0
   set lengths {}
+  set crossings 0
+  set latches 0
   set ports [lmap term [$block getBTerms] {expr {[string match scan_in* [$term getName]] ? [$term getName] : [continue]}}]
   foreach port [lsort -dictionary $ports] {
     regexp {\[(\d+)\]} $port -> index
@@ -328,6 +332,22 @@ if {![llength $scan_flops] && $stage eq "floorplan"} {
       }
       dict set on_chain $flop $index
       dict set clocks [clock_root [$flop findITerm CLK]] 1
+    }
+    set lockups {}
+    foreach pair [dict get $chain latches] {
+      lassign $pair latch launch
+      dict set lockups $launch $latch
+      incr latches
+    }
+    foreach launch [lrange $flops 0 end-1] capture [lrange $flops 1 end] {
+      set branch [[$launch findITerm CLK] getNet]
+      if {$branch eq [[$capture findITerm CLK] getNet]} continue
+      incr crossings
+      if {![dict exists $lockups $launch]} {
+        exception lockup "chain $index passes from [$launch getName] to [$capture getName] without a lockup latch"
+      } elseif {[[[dict get $lockups $launch] findITerm CLK] getNet] ne $branch} {
+        exception lockup "[[dict get $lockups $launch] getName] is not clocked by the branch of [$launch getName]"
+      }
     }
     if {[llength $flops]} {
       incr own_chains
@@ -352,6 +372,7 @@ if {![llength $scan_flops] && $stage eq "floorplan"} {
     exception chain "$missed of [llength $scan_flops] scan flops on no chain"
   }
   figure "scan: [llength $scan_flops] scan flops, $own_chains chains of this level ([join $lengths {, }]), $block_chains through blocks"
+  figure "scan: $crossings crossings between clock nets, $latches lockup latches"
 }
 
 # report

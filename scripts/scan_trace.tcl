@@ -23,7 +23,8 @@ proc pass_through {iterm} {
 }
 
 # Chain elements that a net reaches through buffers and inverters: {port NAME INVERT},
-# {flop INST INVERT} at an SI pin, or {block ITERM INVERT} at a block's scan_in pin.
+# {flop INST INVERT} at an SI pin, {latch INST INVERT} at a lockup latch's D pin, or
+# {block ITERM INVERT} at a block's scan_in pin.
 proc scan_successors {net} {
   set found {}
   set pending [list [list $net 0]]
@@ -46,6 +47,10 @@ proc scan_successors {net} {
         if {$pin eq "SI"} {
           lappend found [list flop $inst $invert]
         }
+      } elseif {[string match DLL* [[$inst getMaster] getName]] || [string match DHL* [[$inst getMaster] getName]]} {
+        if {$pin eq "D"} {
+          lappend found [list latch $inst $invert]
+        }
       } elseif {[[$inst getMaster] isBlock]} {
         if {[string match scan_in* $pin]} {
           lappend found [list block $iterm $invert]
@@ -62,13 +67,14 @@ proc scan_successors {net} {
 }
 
 # Follows the chain from a scan_in port to its end. The result holds flops (in shift order),
-# blocks (the scan_in pins passed), inversions (buffers and inverters that invert, and
-# every flop, since a scan flop drives the chain from QN), end (the scan_out port) and
-# error (empty for a whole chain).
+# latches (each lockup latch with the flop before it), blocks (the scan_in pins passed),
+# inversions (buffers and inverters that invert, and every flop, since a scan flop drives the
+# chain from QN), end (the scan_out port) and error (empty for a whole chain). A latch passes
+# its D to Q and adds no shift cycle.
 proc trace_chain {port} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $port] getNet]
-  set result [dict create flops {} blocks {} inversions 0 end "" error ""]
+  set result [dict create flops {} latches {} blocks {} inversions 0 end "" error ""]
   set seen {}
   set last $port
   while {1} {
@@ -89,6 +95,17 @@ proc trace_chain {port} {
       dict lappend result blocks "[$inst getName]/$pin"
       set net [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]
       set last "[$inst getName]/$pin"
+      continue
+    }
+    if {$kind eq "latch"} {
+      if {[dict exists $seen $object]} {
+        dict set result error "meets [$object getName] a second time"
+        return $result
+      }
+      dict set seen $object 1
+      dict lappend result latches [list $object [lindex [dict get $result flops] end]]
+      set net [[$object findITerm Q] getNet]
+      set last [$object getName]
       continue
     }
     if {[dict exists $seen $object]} {

@@ -1,6 +1,6 @@
 # A partition with one exception of each kind that the floorplan check finds: too full, rows
 # and a flop in the SRAM margin, a port on the wrong edge, an SRAM turned east, a pin on M7,
-# one chain that mixes clocks and one that stops
+# one chain that mixes clocks with no lockup latch between them, and one that stops
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
