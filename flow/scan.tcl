@@ -1,4 +1,4 @@
-# Scan: flops become scan flops, a first global placement, then chains stitched by location
+# Scan: flops become scan flops, a first global placement, then chains stitched branch by branch
 
 read_db $::env(FLOW_INPUT)
 source flow/setup.tcl
@@ -56,56 +56,155 @@ proc clock_port {iterm} {
   return ""
 }
 
-# scan flops by clock, with their places
+# scan flops by clock and branch, with their places
+# Before the tree a flop's branch is the net on its clock pin: a clock gate's output, or the
+# clock port's own net for the ungated flops.
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set clock [clock_port [$inst findITerm CLK]]
+  set branch [[$inst findITerm CLK] getNet]
   lassign [$inst getLocation] x y
-  dict lappend flops $clock [list $x $y $inst]
+  dict lappend flops $clock [list $x $y $inst $branch]
+}
+
+# A branch's flops, each followed by the nearest one left, from the flop nearest the last place
+proc distance {flop from} {
+  expr {abs([lindex $flop 0] - [lindex $from 0]) + abs([lindex $flop 1] - [lindex $from 1])}
+}
+
+proc nearest {members from} {
+  set best 0
+  set shortest inf
+  set index 0
+  foreach flop $members {
+    set length [distance $flop $from]
+    if {$length < $shortest} {
+      set best $index
+      set shortest $length
+    }
+    incr index
+  }
+  list $best $shortest
+}
+
+proc walk {members from} {
+  set order {}
+  while {[llength $members]} {
+    set index [lindex [nearest $members $from] 0]
+    set from [lindex $members $index]
+    lappend order $from
+    set members [lreplace $members $index $index]
+  }
+  return $order
 }
 
 # stitch
-# Each clock's flops are split into vertical stripes of equal count, one chain a stripe. A chain
-# snakes through its stripe in bands from south to north, so that it ends near its scan_out pin
-# and only the scan_in net runs the height of the block, off every functional path.
-set band [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
+# A clock's branches are taken west to east by their centres. Each chain takes them in turn while
+# they keep it within half of FLOW_SCAN_SLACK flops of an even share of the flops left, passing
+# over any that would overfill it, and splits a branch by place only when no whole branch fills
+# the gap. In a chain the branches follow one another nearest first, from the scan_in pin.
+set slack [expr {[info exists ::env(FLOW_SCAN_SLACK)] ? $::env(FLOW_SCAN_SLACK) : 16}]
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set chain [expr {[info exists ::env(FLOW_SCAN_FIRST)] ? $::env(FLOW_SCAN_FIRST) : 0}]
+set latches 0
 dict for {clock count} $chains_per_clock {
   if {![dict exists $flops $clock]} {
     error "no scan flops on clock $clock"
   }
-  set members [lsort -integer -index 0 [dict get $flops $clock]]
-  set size [expr {int(ceil([llength $members] / double($count)))}]
+  set groups {}
+  foreach flop [dict get $flops $clock] {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set pool {}
+  foreach item [lsort -integer -index 0 [lsort -index 1 [lmap {branch members} $groups {
+    set centre [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 0}]] / [llength $members]}]
+    list $centre [$branch getName] $branch [lsort -integer -index 0 $members]
+  }]]] {
+    lappend pool [lrange $item 2 3]
+  }
+
+  set left [llength [dict get $flops $clock]]
   for {set part 0} {$part < $count} {incr part} {
-    set stripe [lrange $members [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-    set rows {}
-    foreach flop $stripe {
-      dict lappend rows [expr {[lindex $flop 1] / $band}] $flop
-    }
-    set order {}
-    set west_first 1
-    foreach row [lsort -integer [dict keys $rows]] {
-      set line [lsort -integer -index 0 [dict get $rows $row]]
-      if {!$west_first} {
-        set line [lreverse $line]
+    set goal [expr {round($left / double($count - $part))}]
+    set pieces {}
+    set size 0
+    set rest {}
+    foreach item $pool {
+      lassign $item branch members
+      if {$size < $goal - $slack / 2 && $size + [llength $members] <= $goal + $slack / 2 || $part == $count - 1} {
+        dict set pieces $branch $members
+        incr size [llength $members]
+      } else {
+        lappend rest $item
       }
-      lappend order {*}[lmap flop $line {lindex $flop 2}]
-      set west_first [expr {!$west_first}]
+    }
+    if {$size < $goal - $slack / 2} {
+      lassign [lindex $rest 0] branch members
+      set cut [expr {$goal - $size}]
+      dict set pieces $branch [lrange $members 0 [expr {$cut - 1}]]
+      lset rest 0 1 [lrange $members $cut end]
+      incr size $cut
+      puts "scan: chain $chain takes $cut of the [llength $members] flops of [$branch getName]"
+    }
+    set pool $rest
+    incr left -$size
+
+    set split [llength [lmap branch [dict keys $pieces] {
+      expr {[llength [dict get $groups $branch]] != [llength [dict get $pieces $branch]] ? 1 : [continue]}
+    }]]
+
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set from [[lindex [$port getBPins] 0] getBBox]
+    set from [list [$from xCenter] [$from yCenter]]
+    set order {}
+    while {[dict size $pieces]} {
+      set best {}
+      dict for {branch piece} $pieces {
+        set length [lindex [nearest $piece $from] 1]
+        if {![llength $best] || $length < [lindex $best 1]} {
+          set best [list $branch $length]
+        }
+      }
+      set branch [lindex $best 0]
+      lappend order {*}[walk [dict get $pieces $branch] $from]
+      set pieces [dict remove $pieces $branch]
+      set from [lindex $order end]
     }
 
     # A chain must not end on a synchronizer's first stage, whose output crosses clocks, so
     # the last flop that is no such stage is moved to the end.
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-      if {![string match $sync_first [[lindex $order $index] getName]]} break
+      if {![string match $sync_first [[lindex $order $index 2] getName]]} break
     }
-    set order [concat [lreplace $order $index $index] [lindex $order $index]]
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # Where the chain passes to another branch, a latch clocked by the launching branch holds
+    # the bit through the high phase, so the next flop gets half a cycle of hold whatever the
+    # skew between the branches. Every crossing gets one, since the tree does not exist yet.
+    set previous [$port getNet]
+    set last {}
+    set crossings 0
     foreach flop $order {
-      [$flop findITerm SI] connect $previous
-      set previous [[$flop findITerm QN] getNet]
+      lassign $flop x y inst branch
+      if {[llength $last] && [lindex $last 3] ne $branch} {
+        lassign $last last_x last_y last_inst last_branch
+        set name "scan_lockup_${chain}_$crossings"
+        set latch [odb::dbInst_create $block $lockup_master $name]
+        $latch setLocation $last_x $last_y
+        $latch setPlacementStatus PLACED
+        set output [odb::dbNet_create $block $name]
+        [$latch findITerm D] connect $previous
+        [$latch findITerm CLK] connect $last_branch
+        [$latch findITerm Q] connect $output
+        set previous $output
+        incr crossings
+      }
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      set last $flop
     }
+    incr latches $crossings
 
     # The output port keeps the buffer that synthesis put behind its tie-off, now fed by the chain.
     set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
@@ -121,9 +220,11 @@ dict for {clock count} $chains_per_clock {
       odb::dbInst_destroy $tie
       odb::dbNet_destroy $tie_net
     }
-    puts "scan: chain $chain on $clock, [llength $order] flops, ends at [[lindex $order end] getName]"
+    puts "scan: chain $chain on $clock, [llength $order] flops, [expr {$crossings + 1}] branch runs\
+      ($split split), $crossings lockup latches, ends at [[lindex $order end 2] getName]"
     incr chain
   }
 }
+puts "scan: $latches lockup latches"
 
 write_db $::env(FLOW_OUTPUT)
