@@ -24,6 +24,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock branches, clocked by the launching branch and transparent while it is low; they feed only SI pins, so scan_en at 0 leaves them unobserved"
+
 # The bank's pins are flops, so the top's buses take 60% of the period outside them.
 [[timing.port]]
 name = "*"

@@ -32,6 +32,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock branches, clocked by the launching branch and transparent while it is low; they feed only SI pins, so scan_en at 0 leaves them unobserved"
+
 # port budgets beyond the locked ones
 # Scan data has a nominal outside budget in functional mode, where scan_en is held low.
 [[timing.port]]
