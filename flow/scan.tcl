@@ -193,7 +193,7 @@ dict for {clock count} $chains_per_clock {
         set latch [odb::dbInst_create $block $lockup_master $name]
         $latch setLocation $last_x $last_y
         $latch setPlacementStatus PLACED
-        set output [odb::dbNet_create $block $name]
+        set output [odb::dbNet_create $block "${name}_q"]
         [$latch findITerm D] connect $previous
         [$latch findITerm CLK] connect $last_branch
         [$latch findITerm Q] connect $output
