@@ -24,10 +24,42 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off the root"
 
+# lockup latches
+# The tree builder gives a latch that is transparent while its clock is low a leaf buffer of its
+# own, which cost the bank 176 more clock buffers for its 98 latches. The scan chains' lockup
+# latches are therefore taken off the root here, and each is hung on the leaf net of the flop
+# that launches into it once the tree stands.
+set lockups {}
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} continue
+  set source [[$inst findITerm D] getNet]
+  set launch ""
+  while {$source ne "NULL" && [$source getFirstOutput] ne "NULL"} {
+    set driver [[$source getFirstOutput] getInst]
+    if {[string match SDF* [[$driver getMaster] getName]]} {
+      set launch $driver
+      break
+    }
+    set inputs [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[llength $inputs] != 1} break
+    set source [[lindex $inputs 0] getNet]
+  }
+  if {$launch eq ""} {
+    error "no scan flop launches into [$inst getName]"
+  }
+  lappend lockups [list [$inst findITerm CLK] $launch]
+  [$inst findITerm CLK] disconnect
+}
+
 # register tree
 set max_skew [expr {[info exists ::env(CTS_MAX_SKEW)] ? $::env(CTS_MAX_SKEW) : 25}]
 set max_slew [expr {[info exists ::env(CTS_MAX_SLEW)] ? $::env(CTS_MAX_SLEW) : 45}]
 clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew
+foreach entry $lockups {
+  lassign $entry clock launch
+  $clock connect [[$launch findITerm CLK] getNet]
+}
+puts "cts: [llength $lockups] lockup latches hung on the leaf nets of their launching flops"
 
 proc lib_cell_of {inst} {
   lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0
