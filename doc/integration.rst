@@ -245,32 +245,36 @@ The block has 36 chains, all with their ports in the middle of the north edge. B
 4b to 4b+3, and at the top each of these chains passes exactly one bank's chain. Bits 32 to 34
 are the top's own chains on clk and bit 35 its chain on lclk. The chains invert at every flop,
 since the kit's scan flop has only an inverted output. scan_en selects shift and also opens
-every clock gate.
+every clock gate. A chain takes the flops of one clock branch together, and where it passes to
+the next branch it goes through a lockup latch (``scan_lockup_*``), which is transparent while
+its clock is low. The latch neither inverts nor adds a shift cycle, and the next flop gets half
+a cycle of hold.
 
 .. list-table:: Scan chains (``wdb_top_chains.txt``, ``wdb_bank_chains.txt``)
    :header-rows: 1
-   :widths: 20 16 16 48
+   :widths: 16 10 18 12 44
 
    * - chains
      - clock
      - flops
+     - latches
      - first and last flop
    * - 0 to 31 (4 a bank)
      - clk
-     - 1,452 to 1,454
-     - bank chain 0 starts at ``u_drain.drn_data[0]``, the others as the file lists
-   * - 32, 33
+     - 1,604 to 1,619
+     - 98 a bank
+     - bank chain 0 starts at ``g_entry[16].u_entry.tag[40]``, the others as the file lists
+   * - 32, 33, 34
      - clk
-     - 1,784 each
-     - ``u_rwd_fifo.capture_*`` to ``u_host_input.write_*``
-   * - 34
-     - clk
-     - 1,783
-     - ``u_cmp_fifo.u_sync_write.q[3]`` to ``u_host_input.read_skid[60]``
+     - 1,785, 1,780, 1,790
+     - 10, 2, 16
+     - ``u_host_input.write_skid[84]``, ``u_steering.wr_data[95]`` and
+       ``u_steering.host_wack_tag[4]`` first
    * - 35
      - lclk
      - 1,064
-     - ``u_rwd_fifo.link_rwd_data[78]`` to ``u_req_fifo.link_req_tag[2]``
+     - 1
+     - ``u_reset_sync.u_sync_link.stage1[1]`` to ``u_rwd_fifo.link_rwd_data[119]``
 
 Each chain's full order stands in the chains file of its level, from scan_in to scan_out.
 

@@ -766,7 +766,12 @@ flops each for 6,000 flops, so a load takes about 15 us at 100 MHz. The flops of
 top level form four more chains, three on clk (32 to 34) and one on lclk (35),
 so no chain changes clock. Bank b uses chains 4b to 4b + 3, and all 36 reach
 the top's ports. No chain ends on the first stage of a synchronizer. Chains
-are stitched by location in the layout, and the RTL ties scan_out to 0.
+are stitched in the layout, and the RTL ties scan_out to 0. A chain takes the
+flops of one clock-gate branch together, in order of place, and passes to the
+next branch through a lockup latch clocked by the branch that it leaves, which
+gives the next flop half a cycle of hold whatever the skew between branches.
+Chains stitched by location alone changed branch at two flops in three and carried
+4,175 hold buffers a bank.
 
 Manufacturability rules
 =======================
