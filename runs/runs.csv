@@ -38,3 +38,5 @@ top_r6,wdb_top,final,33.9,0.0,10.5,,0,,memory M6 straps across the RwD FIFO chan
 top_r7,wdb_top,final,48.2,0.0,10.6,,0,89303,ECO setup margin 50 ps kept by hold repair; sign-off setup +12.1 ps hold +9.5 ps (r6_slack)
 clean_2,both,sign-off,12.1,0.0,9.5,,0,,make signoff from a fresh clone of 220b5bd with build/ empty: SIGNOFF PASS at wdb_bank and wdb_top; own checks 10 of 10; drop 1.57% VDD 1.65% VSS; 63 min 15 s
 clean_3,both,sign-off,12.1,0.0,9.5,,0,,make signoff from a fresh clone of the release commit 161a542 (v1.1): SIGNOFF PASS at wdb_bank and wdb_top with the lock compared; own checks 10 of 10; figures equal to clean_2; 58 min 40 s
+bank_scan_1,wdb_bank,final,56.6,0.0,9.8,,0,6521,chains stitched by clock branch with 98 lockup latches; hold buffers 5422 to 1985 (scan paths 4175 to 225); sign-off slack setup +58.4 ps hold +9.0 ps
+top_scan_1,wdb_top,final,52.1,0.0,10.1,,0,88827,chains by clock branch with 29 lockup latches over the bank of bank_scan_1; hold buffers 23077 to 21619 (scan paths 4109 to 1039); sign-off slack setup +69.0 ps and hold -18.6 ps at SS on 51 host inputs into read_skid
