@@ -83,8 +83,8 @@ flow-all: wdb_top-all
 wdb_top_CTS_ENV := CTS_MAX_SKEW=25 CTS_MAX_SLEW=45 CTS_MACRO_LEAD=70 CTS_HOLD_MARGIN=0 CTS_SETUP_MARGIN=25
 wdb_top_ROUTE_ENV := ROUTE_HOLD_MARGIN=-15 ROUTE_SETUP_MARGIN=25
 # ECO margins: the worst gap to sign-off over the path classes at the binding corner plus 3 ps,
-# 4.2 + 3 ps for setup and 0.1 + 3 ps for hold (runs/wdb_top_correlation.rst).
-wdb_top_ECO_ENV := ECO_HOLD_MARGIN=3 ECO_SETUP_MARGIN=8 ECO_HOLD_SCRIPT=flow/top/return_hold.tcl
+# 7.7 + 3 ps for setup (an input budget) and 0.1 + 3 ps for hold (runs/wdb_top_correlation.rst).
+wdb_top_ECO_ENV := ECO_HOLD_MARGIN=3 ECO_SETUP_MARGIN=11 ECO_HOLD_SCRIPT=flow/top/return_hold.tcl
 WDB_BANK_GDS ?= $(BUILD)/wdb_bank/final.gds
 
 $(BUILD)/wdb_top/stamps/cts: $(BUILD)/wdb_top/6_repair.odb $(WDB_BANK_LIB_FAST) $(WDB_BANK_LIB_TYPICAL) FORCE

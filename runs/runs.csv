@@ -40,3 +40,9 @@ clean_2,both,sign-off,12.1,0.0,9.5,,0,,make signoff from a fresh clone of 220b5b
 clean_3,both,sign-off,12.1,0.0,9.5,,0,,make signoff from a fresh clone of the release commit 161a542 (v1.1): SIGNOFF PASS at wdb_bank and wdb_top with the lock compared; own checks 10 of 10; figures equal to clean_2; 58 min 40 s
 bank_scan_1,wdb_bank,final,56.6,0.0,9.8,,0,6521,chains stitched by clock branch with 98 lockup latches; hold buffers 5422 to 1985 (scan paths 4175 to 225); sign-off slack setup +58.4 ps hold +9.0 ps
 top_scan_1,wdb_top,final,52.1,0.0,10.1,,0,88827,chains by clock branch with 29 lockup latches over the bank of bank_scan_1; hold buffers 23077 to 21619 (scan paths 4109 to 1039); sign-off slack setup +69.0 ps and hold -18.6 ps at SS on 51 host inputs into read_skid
+top_c1,wdb_top,final,43.8,0.0,9.0,,0,89256,flow extracts as sign-off does; ECO margins 8 and 3 ps; sign-off slack setup +49.4 ps hold +9.0 ps (c1_slack); chain gap within 0.4 ps
+bank_c2,wdb_bank,final,54.4,0.0,8.0,,0,,hold repair pads only missed ends; placed 30986 cells; 4293 hold buffers
+top_c2,wdb_top,final,43.7,0.0,1.1,,0,87838,hold repair pads only missed ends; tree and route stages repair hold to 0 and -15 ps; return hold on the short bank links in the ECO; placed 61989; sign-off +54.4 ps and +1.10 ps (c2_slack)
+top_ports_1,wdb_top,final,35.5,0.0,1.6,,0,,input register clock gates moved 25 to 46 ps ahead on the tree: port hold buffers 2386 to 403 but functional ones 2810 to 5415 into u_host_input; placed 66119; not kept
+bank_c3,wdb_bank,final,57.9,0.0,8.1,,0,6426,chains by clock branch with the flow of top_c2; placed 27512; hold buffers 801 (178 scan 591 functional 32 port)
+top_c3,wdb_top,final,48.3,0.0,3.1,,0,88166,chains by clock branch over bank_c3; placed 60784; hold buffers 7461 (64 scan 4065 functional 3332 port); sign-off +40.6 ps and +3.0 ps (c3_slack)

@@ -87,6 +87,13 @@ On the next layout, with the hold changes of the run record on hold buffers (``t
 other class 10.7 ps worse in the flow than at sign-off for setup at SS (43.7 against 54.4 ps)
 and 0.1 ps for hold. Hold at FF was +1.10 ps in the flow and +1.10 ps at sign-off.
 
+With the chains stitched by clock branch as well (``top_c3``, sign-off ``c3_slack``), the chain
+classes read within 0.6 ps again, and the other class 7.7 ps better in the flow (48.3 against
+40.6 ps, on host_rd_valid into ``u_host_input.read_main``). That class is bound by an input's
+budget, which counts from the register at the mean clock arrival; the flow's session, with both
+corners loaded, takes that register's arrival from its own pick, so the figure follows the pick
+and not the wires. Hold at FF read +3.05 ps in the flow and +3.01 ps at sign-off.
+
 Margins
 -------
 
@@ -96,7 +103,7 @@ before.
 =======  ===========================  =============================================
 level    setup                        hold
 =======  ===========================  =============================================
-top      4.2 + 3 = 8 ps (was 50)      0.1 + 3 = 3 ps (was 10)
+top      7.7 + 3 = 11 ps (was 50)     0.1 + 3 = 3 ps (was 10)
 bank     0.1 + 3 = 3 ps (was 0)       0.1 + 3 = 3 ps, plus 5 ps that flat timing
                                       reads worse inside a bank: 8 ps (unchanged)
 =======  ===========================  =============================================

@@ -10,6 +10,8 @@ TOKEN = re.compile(r"\s*(?:(\\\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdD][0-9a-
 BUFFER = re.compile(r"^(BUF|HB)")
 LATCH = re.compile(r"^(DLL|DHL)")
 SCAN_FLOP = re.compile(r"^SDF")
+# hold repair's buffers, and those that the top's ECO puts on the short bank links
+HOLD_NAMES = ("hold", "return_hold")
 
 
 class ParseError(Exception):
@@ -238,7 +240,7 @@ def classify(ports, instances, masters):
 
     classes = {}
     for name, master, connections in instances:
-        if not name.startswith("hold"):
+        if not name.startswith(HOLD_NAMES):
             continue
         if not BUFFER.match(master):
             raise ParseError(f"{name}: hold instance of {master}, which is no buffer")
