@@ -55,9 +55,12 @@ foreach inst [$block getInsts] {
 set max_skew [expr {[info exists ::env(CTS_MAX_SKEW)] ? $::env(CTS_MAX_SKEW) : 25}]
 set max_slew [expr {[info exists ::env(CTS_MAX_SLEW)] ? $::env(CTS_MAX_SLEW) : 45}]
 clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew
+# Each latch also moves beside its launching flop, so that the leaf net's wire does not run to
+# where the placer put the latch, between the two branches, which broke the clock slew limit.
 foreach entry $lockups {
   lassign $entry clock launch
   $clock connect [[$launch findITerm CLK] getNet]
+  [$clock getInst] setLocation {*}[$launch getLocation]
 }
 puts "cts: [llength $lockups] lockup latches hung on the leaf nets of their launching flops"
 

@@ -179,6 +179,26 @@ dict for {clock count} $chains_per_clock {
     }
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
+    # Nor may a synchronizer's first stage launch into a lockup latch, which is no flop of its
+    # clock. Where a branch run would end on one, it changes place with the flop of its branch
+    # before it.
+    for {set index 0} {$index < [llength $order] - 1} {incr index} {
+      set flop [lindex $order $index]
+      if {![string match $sync_first [[lindex $flop 2] getName]]} continue
+      if {[lindex $order [expr {$index + 1}] 3] eq [lindex $flop 3]} continue
+      set before [expr {$index - 1}]
+      while {$before >= 0 && [string match $sync_first [[lindex $order $before 2] getName]]} {
+        incr before -1
+      }
+      if {$before < 0 || [lindex $order $before 3] ne [lindex $flop 3]} {
+        error "scan: chain $chain, a branch run ends on [[lindex $flop 2] getName] with no other flop before it"
+      }
+      set other [lindex $order $before]
+      lset order $before $flop
+      lset order $index $other
+      puts "scan: chain $chain, [[lindex $flop 2] getName] moved off the end of its branch run"
+    }
+
     # Where the chain passes to another branch, a latch clocked by the launching branch holds
     # the bit through the high phase, so the next flop gets half a cycle of hold whatever the
     # skew between the branches. Every crossing gets one, since the tree does not exist yet.
