@@ -155,3 +155,32 @@ byte-identical to those of clean_2, and the figures it recorded equal clean_2's 
 
   SIGNOFF PASS wdb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS wdb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Release 1.2, first clean run (clean_4)
+--------------------------------------
+
+``make signoff`` in a fresh clone of ``cc345f4`` (the flow on sign-off's extraction, the chains by
+clock branch, the new hold repair) took 57 minutes 26 seconds. Its bank and top layouts were
+byte-identical to the working build's ``bank_c3`` and ``top_c3``. The bank passed; the top failed
+two checks, both on the lockup latches, which no earlier run had judged with the whole command::
+
+  PASS signoff-whole-wdb_bank (422 s)
+  SIGNOFF FAIL wdb_top (not signed off): 27 passed; failed: crossings, clocks
+
+  crossings: u_req_fifo.write_gray[2] to u_req_fifo.u_sync_write.stage1[2]: stage 1 of 2
+    (u_req_fifo.u_sync_write.stage1[2]) must feed one flip-flop of its own clock and nothing
+    else, and feeds scan_lockup_35_0, u_req_fifo.u_sync_write.q[2]
+  clocks: slew/func/TT: 107.5 ps (at most 60), scan_lockup_34_0/CLK; 20 of 6448 pins over
+
+The first is a synchronizer's first stage that ended a branch run of chain 35, so it launched
+into a latch. Into a scan flop's SI that was allowed, since the SI pin is dead with scan_en held,
+but a latch's D is live. The stitch now swaps such a stage with the flop of its branch before it,
+as it already did at the end of a chain. The second is a latch hung on its launching flop's leaf
+net while it stood where the placer had put it, between the two branches, up to half the strip
+away. The tree stage now moves each latch beside its launching flop when it hangs it there. The
+bank's chains cross within a 115 um block and passed both checks.
+
+Figures of clean_4 that the fix does not touch: bank setup +56.2 ps and hold +8.1 ps, bank drop
+0.28%, bank 82.60 mW, 27,503 placed cells in a bank; top setup +40.6 ps, hold +3.0 ps, drop 1.64%,
+788.66 mW, 60,766 placed cells, port skew 24.8 ps (clk) and 41.0 ps (lclk). CI from a fresh clone
+of the same commit with an empty HOME passed 21 of 21 steps in 25 minutes 49 seconds.
