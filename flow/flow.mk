@@ -220,7 +220,10 @@ $$($(1)_OUT)/final.odb: $$($(1)_OUT)/stamps/final
 	$$($(1)_RUN) FLOW_CORNERS='slow fast' FLOW_INPUT=$$@ FLOW_SPEF=$$($(1)_OUT)/final.spef \
 	  $$(PNR) -log $$($(1)_OUT)/final_timing.log flow/final_timing.tcl > /dev/null || { rm -f $$@; exit 1; }
 
+# The final stage writes these with its database. The recipe makes make read their dates again,
+# so that the GDS and the pictures follow a new layout in the same make call.
 $$($(1)_OUT)/final.def $$($(1)_OUT)/final.v $$($(1)_OUT)/final.spef: $$($(1)_OUT)/final.odb
+	@test -f $$@
 
 $$($(1)_OUT)/final_rules_check.txt: $$($(1)_OUT)/final.odb flow/rules/check.tcl
 	$$($(1)_RUN) FLOW_INPUT=$$< CHECK_REPORT=$$@.part \

@@ -123,7 +123,10 @@ $(BUILD)/wdb_top/final.odb: $(BUILD)/wdb_top/stamps/final
 	$(wdb_top_RUN) FLOW_CORNERS='slow fast' FLOW_INPUT=$@ FLOW_SPEF=$(BUILD)/wdb_top/final.spef \
 	  $(PNR) -log $(BUILD)/wdb_top/final_timing.log flow/final_timing.tcl > /dev/null || { rm -f $@; exit 1; }
 
+# The final stage writes these with its database. The recipe makes make read their dates again,
+# so that the GDS and the pictures follow a new layout in the same make call.
 $(BUILD)/wdb_top/final.def $(BUILD)/wdb_top/final.v $(BUILD)/wdb_top/final.spef: $(BUILD)/wdb_top/final.odb
+	@test -f $@
 
 $(BUILD)/wdb_top/final_rules_check.txt: $(BUILD)/wdb_top/final.odb flow/rules/check.tcl
 	$(wdb_top_RUN) FLOW_INPUT=$< CHECK_REPORT=$@.part \
