@@ -604,6 +604,14 @@ since 22 entries would save only about 15,000 cells and fewer than 22 would
 miss the sustained rate of 0.9 writes a cycle. A register stage in the long
 chains (design review, row P1) would also cut most of those repeaters.
 
+In release 1.2 the total came down to 8 × 27,660 + 60,885 = 282,165 placed cells, as sign-off
+counts them, with the same RTL and ENTRIES. Three causes of hold buffers went. The chains now
+cross between clock branches only through lockup latches (see Scan). The flow times its ECO on
+the extraction that sign-off runs, so it no longer repairs the long chains to a 50 ps margin.
+And hold repair no longer pads ends that meet their margin, nor repairs on estimated wires what
+the extraction later reads as met. The bank keeps 846 hold buffers and the top 7,726, most of
+the top's on the host and link inputs (Aktobe-WDB run records, hold buffers of the top).
+
 Each SRAM channel carries the nets of the SRAM east of it. For SRAMs 0 to 7
 the north mouth carries 64 data, 8 mask (one net per byte drives its eight
 mask pins), 12 address, 2 enable and 2 clock nets, about 90 in all, because

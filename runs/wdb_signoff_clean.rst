@@ -184,3 +184,47 @@ Figures of clean_4 that the fix does not touch: bank setup +56.2 ps and hold +8.
 0.28%, bank 82.60 mW, 27,503 placed cells in a bank; top setup +40.6 ps, hold +3.0 ps, drop 1.64%,
 788.66 mW, 60,766 placed cells, port skew 24.8 ps (clk) and 41.0 ps (lclk). CI from a fresh clone
 of the same commit with an empty HOME passed 21 of 21 steps in 25 minutes 49 seconds.
+
+Release 1.2 clean run (clean_5)
+-------------------------------
+
+The same command in a fresh clone of ``df85b0e``, with the lock folder beside it and the testbench
+locked, took 55 minutes 46 seconds. Its top DEF and bank GDS are byte-identical to the working
+build on which ``signoff run --only crossings,clocks,slack`` had passed after the latch fix.
+
+::
+
+  PASS wdb_bank-gds (73 s)
+  PASS wdb_bank-views (10 s)
+  PASS wdb_top-gds (297 s)
+  PASS wdb_top-views (13 s)
+  PASS signoff-whole-wdb_bank (387 s)
+  PASS signoff-whole-wdb_top (2520 s)
+  PASS rules-final-wdb_bank (1 s)
+  PASS rules-final-wdb_top (1 s)
+  PASS own-checks (44 s)
+  ci: 9 passed, 0 failed
+
+  SIGNOFF PASS wdb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS wdb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks passed 12 of 12, ``scan-enable`` and its failing case among them. Flat timing read
+setup +57.5 ps at SS and hold +3.1 ps at FF in the functional mode. ``make handoff`` on the same
+build wrote 33 views, and every hand-off SDC read each port within 0.006 ps of the project's SDC
+with no fault (top FF output hold +16.7 ps).
+
+======================================  ===========================  ===========================
+figure                                  release 1.1 (clean_3)        release 1.2 (clean_5)
+======================================  ===========================  ===========================
+bank setup SS / hold FF                 +50.5 / +7.8 ps              +57.4 / +8.1 ps
+top setup SS / hold FF                  +12.1 / +9.5 ps              +58.3 / +3.0 ps
+top port skew, worst of clk / lclk      32.3 ps                      23.5 / 27.8 ps
+bank drop                               0.28%                        0.28%
+top drop VDD / VSS                      1.57% / 1.65%                1.56% / 1.85%
+bank power, typical                     82.96 mW                     82.63 mW
+top power, typical                      793.4 mW                     787.4 mW
+placed cells, top and eight banks       77,222 + 8 x 32,106          60,885 + 8 x 27,660
+top DRC markers judged, LVS             0, pass                      0, pass
+top mutants, control mutants            93.3%, 85%                   93.3%, 85%
+top line coverage                       98.6%                        98.6%
+======================================  ===========================  ===========================

@@ -61,21 +61,22 @@ which the tree builder does not offer, so this class stays open.
 Results
 -------
 
-Counts by ``make hold-classes`` on the final netlists. Placed cells leave out fill and taps.
-Release 1.1 is ``clean_3``; the new layouts are from this record's runs.
+Counts by ``make hold-classes`` on the final netlists. Placed cells are sign-off's count (fill,
+taps and macros left out). Release 1.1 is ``clean_3``; release 1.2 is ``clean_5``, whose layouts
+also carry the lockup latch fix of the clean-run record (``top_c3`` and ``bank_c3`` before it:
+7,461 and 801 hold buffers, 60,784 and 27,512 cells in the flow's count).
 
 =======================  ===========  ===========  ===========  ===========
-item                     bank 1.1     bank_c3      top 1.1      top_c3
+item                     bank 1.1     bank 1.2     top 1.1      top 1.2
 =======================  ===========  ===========  ===========  ===========
-hold buffers             5,422        801          23,077       7,461
-on scan paths            4,175        178          4,109        64
-on functional paths      767          591          14,249       4,065
-on port paths            480          32           4,719        3,332
-placed cells             32,106       27,512       77,222       60,784
-flow setup / hold (ps)   -            +57.9/+8.1   +48.2/+10.6  +48.3/+3.1
-sign-off setup / hold    +50.5/+7.8   not run      +12.1/+9.5   +40.6/+3.0
+hold buffers             5,422        846          23,077       7,726
+on scan paths            4,175        181          4,109        158
+on functional paths      767          632          14,249       3,029
+on port paths            480          33           4,719        4,539
+placed cells             32,106       27,660       77,222       60,885
+sign-off setup / hold    +50.5/+7.8   +57.4/+8.1   +12.1/+9.5   +58.3/+3.0
 =======================  ===========  ===========  ===========  ===========
 
-The whole block then holds 60,784 + 8 x 27,512 = 280,880 placed cells, against 334,070 in release
-1.1 and the 305,000 that release 1.2 aims for. Sign-off's slack run on ``top_c3`` (``c3_slack``)
-reads setup +40.6 ps and hold +3.0 ps.
+The whole block then holds 60,885 + 8 x 27,660 = 282,165 placed cells, against 334,070 in release
+1.1 and the 305,000 that release 1.2 aims for. The port class is now the largest at the top, as
+the section on input registers explains.
