@@ -48,3 +48,4 @@ bank_c3,wdb_bank,final,57.9,0.0,8.1,,0,6426,chains by clock branch with the flow
 top_c3,wdb_top,final,48.3,0.0,3.1,,0,88166,chains by clock branch over bank_c3; placed 60784; hold buffers 7461 (64 scan 4065 functional 3332 port); sign-off +40.6 ps and +3.0 ps (c3_slack)
 clean_4,both,sign-off,40.6,0.0,3.0,,0,,make signoff from a fresh clone of cc345f4: wdb_bank PASS; wdb_top FAIL crossings (synchronizer first stage into a lockup latch) and clocks (latch clock slew 107.5 ps at TT); 57 min 26 s
 clean_5,both,sign-off,57.4,0.0,3.0,,0,,make signoff from a fresh clone of df85b0e: SIGNOFF PASS at wdb_bank and wdb_top with the lock compared and the bench locked; own checks 12 of 12; placed 60885 + 8 x 27660; 55 min 46 s
+clean_6,both,sign-off,57.4,0.0,3.0,,0,,make signoff from a fresh clone of the release commit 803fc1d (v1.2): SIGNOFF PASS at wdb_bank and wdb_top with the lock compared; own checks 12 of 12; figures equal to clean_5; 52 min 57 s

@@ -228,3 +228,28 @@ top DRC markers judged, LVS             0, pass                      0, pass
 top mutants, control mutants            93.3%, 85%                   93.3%, 85%
 top line coverage                       98.6%                        98.6%
 ======================================  ===========================  ===========================
+
+Clean run of the release commit (clean_6)
+-----------------------------------------
+
+The same command in a fresh clone of the release commit ``803fc1d`` (tag ``v1.2``), with the lock
+folder beside it, took 52 minutes 57 seconds. Its bank GDS and top DEF are byte-identical to those
+of clean_5, and the figures it recorded equal clean_5's line for line (``runs/signoff.csv`` is
+unchanged). CI from a fresh clone of the same commit with an empty HOME passed 21 of 21 steps in
+23 minutes 36 seconds.
+
+::
+
+  PASS wdb_bank-gds (79 s)
+  PASS wdb_bank-views (8 s)
+  PASS wdb_top-gds (393 s)
+  PASS wdb_top-views (17 s)
+  PASS signoff-whole-wdb_bank (449 s)
+  PASS signoff-whole-wdb_top (2184 s)
+  PASS rules-final-wdb_bank (1 s)
+  PASS rules-final-wdb_top (1 s)
+  PASS own-checks (46 s)
+  ci: 9 passed, 0 failed
+
+  SIGNOFF PASS wdb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS wdb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
