@@ -766,6 +766,47 @@ separate tree on M5 and M6. lclk has a small tree at the south middle. Per-entry
 registers and wide pipeline stages are gated by ICG cells (ICGx2), whose test
 enable is scan_en.
 
+Memory clocks
+-------------
+
+The two clock pins of an SRAM draw most of its power, on every edge that
+reaches them, whether the port is used or not. So each SRAM port has a clock
+gate of its own (``wdb_clock_gate``, test enable scan_en), and its clock pin
+sees an edge only in a cycle in which that port writes or reads.
+
+.. list-table:: Memory clock gates
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - SRAM port
+     - clock
+     - the gate opens when
+   * - bank, data SRAM k, write (``g_data[k].u_gate_wclk``)
+     - clk
+     - ``write_enable_q`` is high and ``write_mask_q`` sets at least one of
+       bytes 8k to 8k+7
+   * - bank, parity SRAM, write (``u_gate_parity_wclk``)
+     - clk
+     - ``write_enable_q`` is high and ``write_mask_q`` sets any byte
+   * - bank, every SRAM, read (``u_gate_rclk``, ``u_gate_parity_rclk``)
+     - clk
+     - ``read_enable_q`` is high
+   * - RwD FIFO macro m, write (``g_macro[m].u_gate_wclk``)
+     - clk
+     - ``write``: a push (a captured return while the core runs)
+   * - RwD FIFO macro m, read (``g_macro[m].u_gate_rclk``)
+     - lclk
+     - ``read``: a fetch of the next row
+
+Each enable is the signal that already drives the SRAM's own enable pin, so
+it is set up a cycle before the edge that it passes, and it comes from the
+domain of the clock that it gates. A write with no byte of an SRAM set would
+change none of its bits, and a port that is not enabled keeps its contents and
+its read data, so the gates change the SRAM's power and not what it holds or
+returns. The tree hangs each gate beside its SRAM's clock pin, ahead of the
+pin's own clock buffer, and feeds it from the register tree so that the pin
+keeps its lead over the flops (Layout flow, section Clock tree).
+
 Scan
 ====
 
