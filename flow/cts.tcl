@@ -10,19 +10,37 @@ set dbu [$block getDbUnitsPerMicron]
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the flops
 # around them. Their clock pins are taken off the root here and driven from the register tree
 # once it stands.
+# A pin behind a memory clock gate (an ICG that clocks that pin alone) is hung with its gate:
+# the gate's clock pin comes off the root instead, and the pin stays on the gate's output.
 set hung_masters [expr {[info exists ::env(CTS_HUNG_MACROS)] ? $::env(CTS_HUNG_MACROS) : "fakeregfile_*"}]
 set macro_clocks {}
+set memory_gates 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || ![string match $hung_masters [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
     if {$pin eq "" || ![get_property $pin is_clock]} continue
-    lappend macro_clocks [list $iterm [$iterm getNet]]
-    $iterm disconnect
+    set net [$iterm getNet]
+    set gate ""
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] &&
+        [llength [$net getITerms]] == 2} {
+      set gate [$driver getInst]
+    }
+    if {$gate eq ""} {
+      lappend macro_clocks [list $iterm $net ""]
+      $iterm disconnect
+    } else {
+      set gate_clock [$gate findITerm CLK]
+      lappend macro_clocks [list $iterm [$gate_clock getNet] $gate]
+      $gate_clock disconnect
+      $net setSigType CLOCK
+      incr memory_gates
+    }
   }
 }
-puts "cts: [llength $macro_clocks] macro clock pins taken off the root"
+puts "cts: [llength $macro_clocks] macro clock pins taken off the root, $memory_gates of them with their memory clock gates"
 
 # lockup latches
 # The tree builder gives a latch that is transparent while its clock is low a leaf buffer of its
@@ -153,7 +171,9 @@ proc nets_above {net} {
 # leaf nets. The buffer is fed from the net of the register tree, near the SRAM, whose arrival
 # clocks the SRAM a set lead ahead of the flops (CTS_MACRO_LEAD, slow corner). The SRAM inputs
 # have over 500 ps of setup to spare but need about 50 ps of hold, and the read data gains
-# the lead, so the lead saves hold buffers on every data and mask pin.
+# the lead, so the lead saves hold buffers on every data and mask pin. A memory clock gate
+# stands beside its SRAM pin, ahead of the buffer, and the tree net feeds the gate, so that
+# the lead holds at the pin through the gate.
 set macro_lead [expr {[info exists ::env(CTS_MACRO_LEAD)] ? $::env(CTS_MACRO_LEAD) : 70}]
 set macro_buffer [expr {[info exists ::env(CTS_MACRO_BUFFER)] ? $::env(CTS_MACRO_BUFFER) : "BUFx12f_ASAP7_75t_L"}]
 set macro_master [[ord::get_db] findMaster $macro_buffer]
@@ -161,7 +181,7 @@ estimate_parasitics -placement
 set index 0
 set leaves_of {}
 foreach entry $macro_clocks {
-  lassign $entry iterm root
+  lassign $entry iterm root gate
   set root_name [$root getName]
   if {![dict exists $leaves_of $root_name]} {
     set leaves [leaf_nets $root]
@@ -181,7 +201,11 @@ foreach entry $macro_clocks {
   }
   lassign [dict get $leaves_of $root_name] leaves mean
   if {![llength $leaves]} {
-    $iterm connect $root
+    if {$gate eq ""} {
+      $iterm connect $root
+    } else {
+      [$gate findITerm CLK] connect $root
+    }
     continue
   }
 
@@ -214,6 +238,14 @@ foreach entry $macro_clocks {
       $term connect $net
     }
   }
+  if {$gate ne ""} {
+    set gated [$iterm getNet]
+    $iterm disconnect
+    $driver_input connect $gated
+    set driver_input [$gate findITerm CLK]
+    $gate setLocation [expr {$x - 4 * $dbu}] $y
+    $gate setPlacementStatus PLACED
+  }
   $iterm connect $net
   $driver setLocation [expr {$x - 2 * $dbu}] $y
   $driver setPlacementStatus PLACED
@@ -237,15 +269,12 @@ foreach entry $macro_clocks {
 estimate_parasitics -placement
 foreach entry $macro_clocks {
   set pin [pin_of [lindex $entry 0]]
-  puts [format "cts: %s clocked at %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  set gate [lindex $entry 2]
+  puts [format "cts: %s clocked at %.1f%s" [get_full_name $pin] [get_property $pin arrival_max_rise] \
+    [expr {$gate eq "" ? "" : " through [$gate getName]"}]]
 }
 global_connect
 detailed_placement
-
-# clock delays of the level's own
-if {[info exists ::env(CTS_DELAY_SCRIPT)] && $::env(CTS_DELAY_SCRIPT) ne ""} {
-  source $::env(CTS_DELAY_SCRIPT)
-}
 
 # budgets behind the tree
 set ::clock_tree_built 1
