@@ -141,7 +141,7 @@ $(BUILD)/wdb_top/final.gds: $(BUILD)/wdb_top/final.def $(WDB_BANK_GDS) flow/gds.
 	mv $@.part $@
 
 $(BUILD)/wdb_top/routed.png: $(BUILD)/wdb_top/final.def flow/routed_picture.tcl
-	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_MACRO_LEFS='$(wdb_top_MACRO_LEFS)' PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
+	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_MACRO_LEFS='$(wdb_top_MACRO_LEFS)' PICTURE_RESOLUTION=0.6 PICTURE_TOP_LAYER=M7 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $(THREADS) flow/routed_picture.tcl > $(BUILD)/wdb_top/routed_picture.log 2>&1
 
 # functional-mode timing of the routed top, with scan_en held at 0
