@@ -29,3 +29,54 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $r
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/final_electrical.txt
 report_design_area > $results/final_area.txt
 report_cell_usage > $results/final_cells.txt
+
+# memory clocks: arrival at each SRAM clock pin against the registers of its clock, slow corner
+set report [open $results/final_memory_clocks.txt w]
+puts $report [format "%-6s %-5s %8s %8s %8s %5s  %s" clock kind min mean max count "(ps, slow corner, SPEF)"]
+set clock_mean {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set arrivals {}
+  foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
+    set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+    if {[string match fakeregfile* $cell] || [string match ICG* $cell]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {![llength $arrivals]} continue
+  set arrivals [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  dict set clock_mean $name $mean
+  puts $report [format "%-6s %-5s %8.1f %8.1f %8.1f %5d" $name flops [lindex $arrivals 0] $mean [lindex $arrivals end] [llength $arrivals]]
+}
+puts $report [format "\n%-48s %-5s %8s %8s  %s" "SRAM clock pin" clock arrival lead gate]
+set macro_clock_pins {}
+foreach cell [get_cells * -filter "ref_name =~ fakeregfile*"] {
+  lappend macro_clock_pins {*}[get_pins -of_objects $cell -filter "direction == input && is_clock == 1"]
+}
+foreach pin $macro_clock_pins {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    puts $report "[get_full_name $pin]: [llength $clocks] clocks"
+    continue
+  }
+  set name [get_name [lindex $clocks 0]]
+  set arrival [get_property $pin arrival_max_rise]
+  # the clock gate ahead of the pin, through buffers
+  set gate "-"
+  set at $pin
+  for {set step 0} {$step < 4} {incr step} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $at] -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    set master [get_name [get_lib_cells -of_objects $cell]]
+    if {[string match ICG* $master]} {
+      set gate [get_full_name $cell]
+      break
+    }
+    if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} break
+    set at [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  puts $report [format "%-48s %-5s %8.1f %8.1f  %s" [get_full_name $pin] $name $arrival \
+    [expr {[dict get $clock_mean $name] - $arrival}] $gate]
+}
+close $report
