@@ -45,7 +45,7 @@ pending-gate-test:
 # Three lanes side by side: the RTL items, the flow of both levels with the top's layout items
 # (the longest chain), and the checks of each level once its flow has finished.
 CI_STEPS := lock signoff-rtl-wdb_top signoff-rtl-wdb_bank rules-test slvt-test pending-gate-test hold-classes-test \
-  '|' wdb_bank-gds wdb_bank-views wdb_top-gds signoff-layout-wdb_top \
+  memory-clocks-test '|' wdb_bank-gds wdb_bank-views wdb_top-gds signoff-layout-wdb_top \
   '|' @wdb_bank-views floorplan-test rules-final-wdb_bank equivalence-wdb_bank signoff-early-wdb_bank \
   signoff-layout-wdb_bank @wdb_top-gds rules-final-wdb_top equivalence-wdb_top signoff-early-wdb_top \
   floorplan-check slvt-share
@@ -342,9 +342,66 @@ scan-enable-test:
 	@grep -m 1 'ERROR' $(SCAN_ENABLE_DIR)/unread.log
 	@echo "scan-enable-test: the short budget, the level without scan flops and the missing SPEF failed"
 
+# SRAM clock gates
+# Every clock pin of an SRAM in a level's final netlist may pulse in no more cycles than its
+# port's enable is high, within 1%, in the workload activity that sign-off writes for the power
+# analysis. The cycles are counted on the clock port that feeds the pin.
+MEMORY_CLOCKS_DIR := $(BUILD)/checks/memory_clocks
+MEMORY_CLOCKS_wdb_bank := --clock wclk=clk --clock rclk=clk
+MEMORY_CLOCKS_wdb_top := --clock wclk=clk --clock rclk=lclk
+
+# $(1) level, $(2) activity file, $(3) netlist, $(4) label and report name
+memory_clocks = scripts/memory_clocks.py --label $(4) $(MEMORY_CLOCKS_$(1)) --activity $(2) --netlist $(3) \
+  --report $(MEMORY_CLOCKS_DIR)/$(4).txt
+
+.PHONY: memory-clocks memory-clocks-test
+memory-clocks:
+	@mkdir -p $(MEMORY_CLOCKS_DIR)
+	@failed=0; \
+	$(foreach level,$(LEVELS), \
+	  $(call memory_clocks,$(level),$(BUILD)/signoff/$(level)/activity/activity.tcl,$(BUILD)/$(level)/final.v,$(level)) \
+	  || failed=1;) \
+	exit $$failed
+
+# The check must fail on release 1.2, whose SRAM clocks are not gated, at every clock pin of both
+# levels, on a bank whose gates all close but one, which must be the only pin named, and on an
+# activity file that is not there. It must pass on gated clocks at both levels.
+MEMORY_CLOCKS_PINS_wdb_bank := 18
+MEMORY_CLOCKS_PINS_wdb_top := 20
+MEMORY_CLOCKS_OPEN := u_store.g_data[5].u_sram.u_macro rclk:
+
+memory-clocks-test:
+	@mkdir -p $(MEMORY_CLOCKS_DIR)
+	@$(foreach level,$(LEVELS), \
+	  if $(call memory_clocks,$(level),tests/fixtures/memory_clocks_v1.2_$(level).tcl, \
+	    tests/fixtures/memory_clocks_v1.2_$(level).v,v1.2_$(level)) > /dev/null; then \
+	    echo "memory-clocks-test: the check passed the ungated clocks of release 1.2 in $(level)"; exit 1; fi; \
+	  [ "$$(grep -c '^FAIL v1.2_$(level) .* [wr]clk: ' $(MEMORY_CLOCKS_DIR)/v1.2_$(level).txt)" = $(MEMORY_CLOCKS_PINS_$(level)) ] || \
+	    { echo "memory-clocks-test: not every clock pin of release 1.2 failed in $(level)"; exit 1; }; \
+	  grep '^FAIL v1.2_$(level):' $(MEMORY_CLOCKS_DIR)/v1.2_$(level).txt;)
+	@if $(call memory_clocks,wdb_bank,tests/cases/memory_clocks_open_wdb_bank.tcl, \
+	  tests/fixtures/memory_clocks_v1.2_wdb_bank.v,open) > /dev/null; then \
+	  echo "memory-clocks-test: the check passed a bank with one open gate"; exit 1; fi
+	@[ "$$(grep -c '^FAIL open ' $(MEMORY_CLOCKS_DIR)/open.txt)" = 1 ] && \
+	  grep -q -F 'FAIL open $(MEMORY_CLOCKS_OPEN)' $(MEMORY_CLOCKS_DIR)/open.txt || \
+	  { echo "memory-clocks-test: the open gate was not the one pin named"; cat $(MEMORY_CLOCKS_DIR)/open.txt; exit 1; }
+	@grep '^FAIL open' $(MEMORY_CLOCKS_DIR)/open.txt
+	@rm -f $(MEMORY_CLOCKS_DIR)/missing.tcl
+	@if $(call memory_clocks,wdb_bank,$(MEMORY_CLOCKS_DIR)/missing.tcl,tests/fixtures/memory_clocks_v1.2_wdb_bank.v,missing) \
+	  > /dev/null; then echo "memory-clocks-test: the check passed without an activity file"; exit 1; fi
+	@grep -q '^exception: missing: cannot read the activity file' $(MEMORY_CLOCKS_DIR)/missing.txt || \
+	  { echo "memory-clocks-test: wrong failure without an activity file"; cat $(MEMORY_CLOCKS_DIR)/missing.txt; exit 1; }
+	@cat $(MEMORY_CLOCKS_DIR)/missing.txt
+	@$(foreach level,$(LEVELS), \
+	  $(call memory_clocks,$(level),tests/cases/memory_clocks_gated_$(level).tcl, \
+	    tests/fixtures/memory_clocks_v1.2_$(level).v,gated_$(level)) > /dev/null || \
+	    { echo "memory-clocks-test: the check failed gated clocks in $(level)"; cat $(MEMORY_CLOCKS_DIR)/gated_$(level).txt; exit 1; }; \
+	  tail -n 1 $(MEMORY_CLOCKS_DIR)/gated_$(level).txt;)
+	@echo "memory-clocks-test: release 1.2, the open gate and the missing file failed, and gated clocks passed"
+
 # The checks of the project's own that sign-off runs beside the command, each with its failing case.
 OWN_CHECKS := floorplan-test floorplan-check slvt-test slvt-share scan-shift scan-shift-test \
-  reset-x reset-x-test flat-timing-test flat-timing scan-enable-test scan-enable
+  reset-x reset-x-test flat-timing-test flat-timing scan-enable-test scan-enable memory-clocks-test memory-clocks
 
 # Survivor 28 by induction on host_issue_miter, and a wrong mark index that the same proof
 # must find apart at the ports (exit 1 of the script; a proof or no answer fails the target).
