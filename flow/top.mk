@@ -85,6 +85,8 @@ wdb_top_ROUTE_ENV := ROUTE_HOLD_MARGIN=-15 ROUTE_SETUP_MARGIN=25
 # ECO margins: the worst gap to sign-off over the path classes at the binding corner plus 3 ps,
 # 7.7 + 3 ps for setup (an input budget) and 0.1 + 3 ps for hold (runs/wdb_top_correlation.rst).
 wdb_top_ECO_ENV := ECO_HOLD_MARGIN=3 ECO_SETUP_MARGIN=11 ECO_HOLD_SCRIPT=flow/top/return_hold.tcl
+# the number of ECO rounds that the recipe of 9_eco.odb runs, for its stamp
+wdb_top_ECO_ROUNDS := eco_rounds=2
 WDB_BANK_GDS ?= $(BUILD)/wdb_bank/final.gds
 
 $(BUILD)/wdb_top/stamps/cts: $(BUILD)/wdb_top/6_repair.odb $(WDB_BANK_LIB_FAST) $(WDB_BANK_LIB_TYPICAL) FORCE
@@ -103,15 +105,24 @@ $(BUILD)/wdb_top/8_route.odb: $(BUILD)/wdb_top/stamps/route
 	  $(PNR) -log $(BUILD)/wdb_top/8_route.log flow/top/route.tcl > /dev/null
 
 $(BUILD)/wdb_top/stamps/eco: $(BUILD)/wdb_top/8_route.odb FORCE
-	@STAMP_SETTINGS='$(wdb_top_ECO_ENV) $(FLOW_FILL_CELLS) $(FLOW_HOLD_REPAIR)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/route flow/eco.tcl \
+	@STAMP_SETTINGS='$(wdb_top_ECO_ENV) $(wdb_top_ECO_ROUNDS) $(FLOW_FILL_CELLS) $(FLOW_HOLD_REPAIR)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/route flow/eco.tcl \
 	  flow/write_def.tcl flow/extract.tcl flow/top/return_hold.tcl $(FLOW_ECO_HOOK) $(FLOW_ROUTE_HOOK)
 
+# Two ECO rounds, each on a fresh extraction of the layout before it. The first round's buffers
+# and new wires move the neighbours' coupling, which left a few return ends up to 2 ps under hold
+# once the memory clocks were gated; the second round repairs only what the first left.
 $(BUILD)/wdb_top/9_eco.odb: $(BUILD)/wdb_top/stamps/eco
 	FLOW_INPUT=$(BUILD)/wdb_top/8_route.odb FLOW_OUTPUT=$(BUILD)/wdb_top/8_route.def \
 	  $(PNR) -log $(BUILD)/wdb_top/8_route_def.log flow/write_def.tcl > /dev/null
 	$(call flow_extract,wdb_top,$(BUILD)/wdb_top/8_route.def,$(BUILD)/wdb_top/8_route.spef,)
 	$(wdb_top_RUN) $(wdb_top_ECO_ENV) FLOW_CORNERS='slow fast' FLOW_INPUT=$(BUILD)/wdb_top/8_route.odb \
-	  FLOW_SPEF=$(BUILD)/wdb_top/8_route.spef FLOW_OUTPUT=$@ $(PNR) -log $(BUILD)/wdb_top/9_eco.log flow/eco.tcl > /dev/null
+	  FLOW_SPEF=$(BUILD)/wdb_top/8_route.spef FLOW_OUTPUT=$(BUILD)/wdb_top/9_eco_1.odb \
+	  $(PNR) -log $(BUILD)/wdb_top/9_eco.log flow/eco.tcl > /dev/null
+	FLOW_INPUT=$(BUILD)/wdb_top/9_eco_1.odb FLOW_OUTPUT=$(BUILD)/wdb_top/9_eco_1.def \
+	  $(PNR) -log $(BUILD)/wdb_top/9_eco_1_def.log flow/write_def.tcl > /dev/null
+	$(call flow_extract,wdb_top,$(BUILD)/wdb_top/9_eco_1.def,$(BUILD)/wdb_top/9_eco_1.spef,)
+	$(wdb_top_RUN) $(wdb_top_ECO_ENV) FLOW_CORNERS='slow fast' FLOW_INPUT=$(BUILD)/wdb_top/9_eco_1.odb \
+	  FLOW_SPEF=$(BUILD)/wdb_top/9_eco_1.spef FLOW_OUTPUT=$@ $(PNR) -log $(BUILD)/wdb_top/9_eco_2.log flow/eco.tcl > /dev/null
 
 $(BUILD)/wdb_top/stamps/final: $(BUILD)/wdb_top/9_eco.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/eco flow/final.tcl flow/extract.tcl flow/final_timing.tcl
