@@ -900,6 +900,10 @@ runs are planned.
    * - top and bank global route
      - M4 and M6 overflow at the band cuts, M3 and M5 overflow at the SRAM
        channel mouths
+   * - memory clock check, each level's final netlist
+     - every SRAM clock pin pulses in no more cycles than its port's enable
+       is high, within 1%, in the workload activity that sign-off writes for
+       the power analysis (``make memory-clocks``)
 
 Throughout the top bench, each accepted read tag must leave exactly once,
 on host_fwd or on link_req. The data of each forward and the device's final
