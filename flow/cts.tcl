@@ -177,6 +177,10 @@ proc nets_above {net} {
 set macro_lead [expr {[info exists ::env(CTS_MACRO_LEAD)] ? $::env(CTS_MACRO_LEAD) : 70}]
 set macro_buffer [expr {[info exists ::env(CTS_MACRO_BUFFER)] ? $::env(CTS_MACRO_BUFFER) : "BUFx12f_ASAP7_75t_L"}]
 set macro_master [[ord::get_db] findMaster $macro_buffer]
+# A tree net whose driver stands further than this from the SRAM pin is not a candidate: the
+# branch to the pin would be a long unbuffered wire. At the top, six FIFO write gates hung on one
+# net 150 to 230 um from its BUFx12f read 352 ps of slew at sign-off, over its 320 ps limit.
+set macro_reach [expr {([info exists ::env(CTS_MACRO_REACH)] ? $::env(CTS_MACRO_REACH) : 100) * $dbu}]
 estimate_parasitics -placement
 set index 0
 set leaves_of {}
@@ -252,8 +256,26 @@ foreach entry $macro_clocks {
   set target [expr {$mean - $macro_lead}]
   set chosen ""
   set error 0
+  # nets within reach, or the one with the nearest driver where none is
+  set candidates {}
+  set nearest ""
+  set nearest_distance 0
   foreach candidate [concat [list $best] [nets_above $best]] {
     if {[net_driver $candidate] eq ""} break
+    lassign [[[net_driver $candidate] getInst] getLocation] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance <= $macro_reach} {
+      lappend candidates $candidate
+    }
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $candidate
+      set nearest_distance $distance
+    }
+  }
+  if {![llength $candidates]} {
+    set candidates [list $nearest]
+  }
+  foreach candidate $candidates {
     $driver_input connect $candidate
     estimate_parasitics -placement
     set miss [expr {abs([get_property [pin_of $iterm] arrival_max_rise] - $target)}]
