@@ -406,7 +406,9 @@ Estimates
 The SRAM has a typical Liberty view only, which serves every corner under a 10% derate. Every
 timing figure through an SRAM is therefore an estimate. That covers the bank's read path and the
 minimum periods of its models (907 ps at SS), the top's FIFO paths and the minimum periods of
-its models (903 ps on clk at SS, ``logs/lib_func_ss.log``). In each bank the SRAMs draw 74.8 of
-its 82.96 mW (``clean_2``, ``macro_power_mw``), and the top's 793.4 mW counts the eight
-banks at that figure (``clean_2``), so power and the drop figures that follow from it are
-estimates too.
+its models (903 ps on clk at SS, ``logs/lib_func_ss.log``). In each bank the SRAMs draw 32.08 of
+its 39.71 mW (``clean_10``, ``macro_power_mw``), and the top's 439.68 mW counts the eight
+banks at that figure (``clean_10``), so power and the drop figures that follow from it are
+estimates too. Each SRAM clock pin is gated by its port's access (Aktobe-WDB plan, section
+Memory clocks), so a workload that writes or reads more often than the sign-off workload draws
+more SRAM power, up to 8.3 mW an SRAM with every port used in every cycle.

@@ -49,3 +49,11 @@ top_c3,wdb_top,final,48.3,0.0,3.1,,0,88166,chains by clock branch over bank_c3; 
 clean_4,both,sign-off,40.6,0.0,3.0,,0,,make signoff from a fresh clone of cc345f4: wdb_bank PASS; wdb_top FAIL crossings (synchronizer first stage into a lockup latch) and clocks (latch clock slew 107.5 ps at TT); 57 min 26 s
 clean_5,both,sign-off,57.4,0.0,3.0,,0,,make signoff from a fresh clone of df85b0e: SIGNOFF PASS at wdb_bank and wdb_top with the lock compared and the bench locked; own checks 12 of 12; placed 60885 + 8 x 27660; 55 min 46 s
 clean_6,both,sign-off,57.4,0.0,3.0,,0,,make signoff from a fresh clone of the release commit 803fc1d (v1.2): SIGNOFF PASS at wdb_bank and wdb_top with the lock compared; own checks 12 of 12; figures equal to clean_5; 52 min 57 s
+bank_mem_1,wdb_bank,final,36.5,0.0,8.4,,0,6449,memory clocks gated by access (18 gates); placed 27654; hold buffers 816 (186 scan 602 functional 28 port); sign-off setup +42.6 ps hold +8.4 ps power 39.71 mW drop 0.22% VDD 0.25% VSS (--only slack clocks power ir); flow setup is the scan_en port path that sign-off holds at 0
+top_mem_1,wdb_top,final,20.2,0.0,-2.0,,0,,memory clocks gated over bank_mem_1; one ECO round (1194 hold buffers and 454 on return links); sign-off hold -2.0 ps on 4 bank4 forward ends and setup +22.3 ps (--only slack)
+top_mem_2,wdb_top,final,20.2,0.0,3.2,,0,,second ECO round on a fresh extraction (41 return-link and 11 other hold buffers); sign-off setup +22.3 ps hold +3.2 ps (--only slack); 5 FIFO write gate clock pins over the slew limit in the flow's final report (not read then)
+clean_8,both,sign-off,42.6,0.0,8.4,,0,,make signoff from a fresh clone of fd65886 without --record: wdb_bank passes every check but record (power moved from 82.63 to 39.71 mW); bank layout byte-identical to bank_mem_1; stopped during the top's run
+clean_9,both,sign-off,22.3,0.0,3.2,,0,,make signoff --record from a fresh clone of 577507b: wdb_bank SIGNOFF PASS; wdb_top FAIL electrical only (FIFO write gate clock pins 352 ps of slew against 320); own checks passed; 66 min 12 s
+top_mem_3,wdb_top,final,11.8,0.0,3.1,,0,,tree feeds for SRAM pins only from nets whose driver is within 100 um; no slew miss; macro 0 read gate fell back to a leaf 150 um away and was clocked 107 ps after the lclk mean
+top_mem_4,wdb_top,final,21.9,0.0,2.9,,0,87834,nearest net where none is within reach; no slew or capacitance miss; placed 60371; hold buffers 7971 (50 scan 4925 functional 2996 port); bank layout unchanged
+clean_10,both,sign-off,23.0,0.0,2.9,,0,,make signoff --record from a fresh clone of d11ea77: SIGNOFF PASS at wdb_bank and wdb_top with the lock compared and the bench locked; own checks 14 of 14; bank 39.71 mW top 439.68 mW; placed 60371 + 8 x 27654; 67 min 35 s

@@ -253,3 +253,105 @@ unchanged). CI from a fresh clone of the same commit with an empty HOME passed 2
 
   SIGNOFF PASS wdb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS wdb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Release 1.3, first clean runs (clean_8, clean_9)
+------------------------------------------------
+
+``clean_8`` ran ``make signoff THREADS=8 SIGNOFF_JOBS=10`` in a fresh clone of ``fd65886``, with the
+memory clocks gated and the top's second ECO round, but without ``SIGNOFF_RECORD=--record``. The
+bank passed every check but one, which compares the main figures with ``runs/signoff.csv``::
+
+  FAIL  record       13 of 14 items passed, 0 s
+        fail power_mw: 39.714, recorded as 82.626 (within 1.65)
+  SIGNOFF FAIL wdb_bank (not signed off): 28 passed; failed: record; not applicable: frozen,
+  antenna, rebuilt, levels, faults
+
+The figures had moved as this release meant them to, so the record is renewed by a run with
+``--record``, as the README's command does; the run was stopped during the top's sign-off. Its bank
+layout is byte-identical to the working build's at 4 threads (``bank_mem_1``).
+
+``clean_9`` ran the same with ``SIGNOFF_RECORD=--record`` in a fresh clone of ``577507b`` and took
+66 minutes 12 seconds::
+
+  PASS wdb_bank-gds (71 s)
+  PASS wdb_bank-views (8 s)
+  PASS wdb_top-gds (545 s)
+  PASS wdb_top-views (15 s)
+  PASS signoff-whole-wdb_bank (418 s)
+  FAIL signoff-whole-wdb_top (2839 s)
+  PASS rules-final-wdb_bank (0 s)
+  PASS rules-final-wdb_top (3 s)
+  PASS own-checks (74 s)
+  ci: 8 passed, 1 failed
+
+  SIGNOFF PASS wdb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF FAIL wdb_top (not signed off): 28 passed; failed: electrical; not applicable: frozen,
+  antenna, rebuilt, faults, record
+
+The top's failure was the slew at the clock pins of five FIFO write gates (352 ps against 320 ps),
+hung by the tree stage on one far net; the cause and the fix (``CTS_MACRO_REACH``) are in
+``runs/wdb_memory_clocks.rst``. The own checks passed 14 of 14, ``memory-clocks`` and its failing
+cases among them. The bank's layout of this run is the release's.
+
+Release 1.3 clean run (clean_10)
+--------------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_RECORD=--record`` in a fresh clone of ``d11ea77``,
+with the lock folder beside it and the testbench locked, took 67 minutes 35 seconds. Its bank GDS
+and top DEF are byte-identical to the working build's ``bank_mem_1`` and ``top_mem_4``, and the
+figures it recorded are the ``runs/signoff.csv`` of the release.
+
+::
+
+  PASS wdb_bank-gds (69 s)
+  PASS wdb_bank-views (8 s)
+  PASS wdb_top-gds (523 s)
+  PASS wdb_top-views (17 s)
+  PASS signoff-whole-wdb_bank (443 s)
+  PASS signoff-whole-wdb_top (2930 s)
+  PASS rules-final-wdb_bank (1 s)
+  PASS rules-final-wdb_top (2 s)
+  PASS own-checks (62 s)
+  ci: 9 passed, 0 failed
+
+  SIGNOFF PASS wdb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS wdb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Some lines of the top's run::
+
+  PASS  electrical   13 of 13 items passed, 350 s
+  PASS  slack        36 of 36 items passed, 351 s
+  PASS  power        4 of 4 items passed, 468 s
+  PASS  clocks       16 of 16 items passed, 820 s
+  PASS  mutants      2 of 2 items passed, 906 s
+  PASS  lvs          7 of 7 items passed, 1130 s
+  PASS  ir           2 of 2 items passed, 1170 s
+  PASS  drc          3 of 3 items passed, 2923 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+
+The own checks passed 14 of 14: floorplan-test, floorplan-check, slvt-test, slvt-share,
+scan-shift, scan-shift-test, reset-x, reset-x-test, flat-timing-test, flat-timing,
+scan-enable-test, scan-enable, memory-clocks-test and memory-clocks. Flat timing read setup
++23.1 ps at SS and hold +2.7 ps at FF in the functional mode.
+
+======================================  ===========================  ===========================
+figure                                  release 1.2 (clean_5)        release 1.3 (clean_10)
+======================================  ===========================  ===========================
+bank setup SS / hold FF                 +57.4 / +8.1 ps              +42.6 / +8.4 ps
+top setup SS / hold FF                  +58.3 / +3.0 ps              +23.0 / +2.9 ps
+bank drop VDD / VSS                     0.27% / 0.28%                0.22% / 0.25%
+top drop VDD / VSS                      1.56% / 1.85%                1.47% / 1.36%
+bank power, typical                     82.63 mW                     39.71 mW
+top power, typical                      787.4 mW                     439.7 mW
+placed cells, top and eight banks       60,885 + 8 x 27,660          60,371 + 8 x 27,654
+hold buffers, bank and top              846 and 7,726                816 and 7,971
+top DRC markers judged, LVS             0, pass                      0, pass
+top mutants, control mutants            93.3%, 85%                   90%, 85%
+top line coverage                       98.6%                        98.6%
+======================================  ===========================  ===========================
+
+The top's mutant draw caught 27 of 30 against 28 of 30 (clean_5). Its survivors are the six of
+the plan's table (18, 25, 28, 90, 96, 100), none of them in a memory gate. Mutant 28, the write
+mark of ``order_next`` not written, had been set aside by sign-off's rule and redrawn in clean_5;
+here it counts as a survivor. It is the plan's survivor 28, proved equal by induction in
+``make mutant-proofs``.
