@@ -57,3 +57,4 @@ clean_9,both,sign-off,22.3,0.0,3.2,,0,,make signoff --record from a fresh clone 
 top_mem_3,wdb_top,final,11.8,0.0,3.1,,0,,tree feeds for SRAM pins only from nets whose driver is within 100 um; no slew miss; macro 0 read gate fell back to a leaf 150 um away and was clocked 107 ps after the lclk mean
 top_mem_4,wdb_top,final,21.9,0.0,2.9,,0,87834,nearest net where none is within reach; no slew or capacitance miss; placed 60371; hold buffers 7971 (50 scan 4925 functional 2996 port); bank layout unchanged
 clean_10,both,sign-off,23.0,0.0,2.9,,0,,make signoff --record from a fresh clone of d11ea77: SIGNOFF PASS at wdb_bank and wdb_top with the lock compared and the bench locked; own checks 14 of 14; bank 39.71 mW top 439.68 mW; placed 60371 + 8 x 27654; 67 min 35 s
+clean_11,both,sign-off,23.0,0.0,2.9,,0,,make signoff --record from a fresh clone of the release commit d854402 (v1.3): SIGNOFF PASS at wdb_bank and wdb_top with the lock compared; own checks 14 of 14; layouts and recorded figures equal to clean_10; 65 min 22 s beside CI (22 of 22 in 29 min 44 s)

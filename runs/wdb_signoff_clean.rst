@@ -355,3 +355,32 @@ the plan's table (18, 25, 28, 90, 96, 100), none of them in a memory gate. Mutan
 mark of ``order_next`` not written, had been set aside by sign-off's rule and redrawn in clean_5;
 here it counts as a survivor. It is the plan's survivor 28, proved equal by induction in
 ``make mutant-proofs``.
+
+Clean run of the release commit (clean_11)
+------------------------------------------
+
+The same command in a fresh clone of the release commit ``d854402`` (tag ``v1.3``), with the lock
+folder beside it, took 65 minutes 22 seconds at a lower scheduling priority beside the CI run
+below. Its bank GDS and top DEF are byte-identical to those of clean_10, and the figures it
+recorded equal clean_10's line for line (``runs/signoff.csv`` is unchanged in the clone).
+
+::
+
+  PASS wdb_bank-gds (88 s)
+  PASS wdb_bank-views (8 s)
+  PASS wdb_top-gds (697 s)
+  PASS wdb_top-views (17 s)
+  PASS signoff-whole-wdb_bank (488 s)
+  PASS signoff-whole-wdb_top (2560 s)
+  PASS rules-final-wdb_bank (1 s)
+  PASS rules-final-wdb_top (1 s)
+  PASS own-checks (62 s)
+  ci: 9 passed, 0 failed
+
+  SIGNOFF PASS wdb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS wdb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+CI (``.ci/run``) from a fresh clone of the same commit with an empty HOME passed 22 of 22 steps in
+29 minutes 44 seconds, beside clean_11; ``memory-clocks-test`` is the new step. ``make handoff``
+on the clean_10 build wrote 33 views, and ``make mutant-proofs`` passed on the new RTL (survivor
+28 by induction, 96 and 99 equal from reset, the wrong-index case found apart).
