@@ -399,6 +399,69 @@ memory-clocks-test:
 	  tail -n 1 $(MEMORY_CLOCKS_DIR)/gated_$(level).txt;)
 	@echo "memory-clocks-test: release 1.2, the open gate and the missing file failed, and gated clocks passed"
 
+# spare cells
+# Each level's routed layout against its group of spares, the record that the flow wrote when it
+# placed them, a reach from every flop and logic gate and a share of the placed cells.
+# Placeholder groups, used only until the flow defines wdb_bank_SPARE_GROUP and wdb_top_SPARE_GROUP
+wdb_bank_SPARE_GROUP ?= SDFHx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 INVx1_ASAP7_75t_L 4 \
+  TIELOx1_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L 1
+wdb_top_SPARE_GROUP ?= $(wdb_bank_SPARE_GROUP)
+
+SPARE_REACH_wdb_bank := 30
+SPARE_REACH_wdb_top := 60
+SPARE_DEF_wdb_bank ?= $(BUILD)/wdb_bank/final.def
+SPARE_DEF_wdb_top ?= $(BUILD)/wdb_top/final.def
+SPARE_RECORD_wdb_bank ?= $(BUILD)/wdb_bank/2_spares.tsv
+SPARE_RECORD_wdb_top ?= $(BUILD)/wdb_top/2_spares.tsv
+
+# $(1) DEF, $(2) macro LEFs, $(3) group, $(4) reach in um, $(5) record, $(6) report name, then
+# other settings
+spare_check = FLOW_INPUT=$(1) FLOW_MACRO_LEFS='$(2)' SPARE_GROUP='$(3)' SPARE_REACH=$(4) SPARE_RECORD=$(5) \
+  $(7) CHECK_REPORT=$(BUILD)/checks/$(6).txt $(PNR) -log $(BUILD)/checks/$(6).log scripts/spare_check.tcl > /dev/null
+
+.PHONY: spare-check $(addprefix spare-check-,$(LEVELS))
+spare-check: $(addprefix spare-check-,$(LEVELS))
+$(addprefix spare-check-,$(LEVELS)): spare-check-%:
+	@mkdir -p $(BUILD)/checks
+	@rm -f $(BUILD)/checks/spares_$*.txt
+	@status=0; \
+	$(call spare_check,$(SPARE_DEF_$*),$($*_MACRO_LEFS),$($*_SPARE_GROUP),$(SPARE_REACH_$*),$(SPARE_RECORD_$*),spares_$*) \
+	  || status=1; \
+	sed -n 's/^figure:/spare-check $*:/p' $(BUILD)/checks/spares_$*.txt; \
+	[ $$status -eq 0 ] || { grep -m 20 '^exception' $(BUILD)/checks/spares_$*.txt; exit 1; }
+
+# The small cases of tests/cases/spare_cases.py: a core of 40 x 20 um with 61 cells of its own
+# and three groups of six. A level's reach and share don't suit it, so the test sets its own:
+# every cell lies within 20 um of a group while all three stand, and the spares are 23% of the
+# placed cells. The good case must pass, and each bad case, a DEF that is not there among them,
+# must fail with exactly the kinds of exception listed.
+SPARE_TEST_GROUP := SDFHx1_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 INVx1_ASAP7_75t_L 2 TIELOx1_ASAP7_75t_L 1 \
+  TIEHIx1_ASAP7_75t_L 1
+SPARE_TEST_SHARE := SPARE_SHARE_MIN=10 SPARE_SHARE_MAX=40
+SPARE_BAD := floating:input joined:function_net removed:reach,record none:record,share,spares missing:read
+
+spare_test = $(call spare_check,$(1),,$(SPARE_TEST_GROUP),20,tests/cases/spare_record.tsv,spare_$(2),$(SPARE_TEST_SHARE))
+
+.PHONY: spare-check-test
+spare-check-test:
+	@mkdir -p $(BUILD)/checks
+	@rm -f $(BUILD)/checks/spare_*.txt
+	@$(call spare_test,tests/cases/spare_good.def,good) || \
+	  { echo "spare-check-test: the check failed the good case"; cat $(BUILD)/checks/spare_good.txt; exit 1; }
+	@sed -n 's/^figure:/spare-check-test good:/p' $(BUILD)/checks/spare_good.txt
+	@for item in $(SPARE_BAD); do \
+	  case=$${item%%:*}; wanted=$${item#*:}; \
+	  if $(call spare_test,tests/cases/spare_$$case.def,$$case); then \
+	    echo "spare-check-test: the check passed spare_$$case"; exit 1; fi; \
+	  found=$$(sed -n 's/^exception: \([a-z_]*\) .*/\1/p' $(BUILD)/checks/spare_$$case.txt | LC_ALL=C sort -u | paste -sd,); \
+	  [ "$$found" = "$$wanted" ] || \
+	    { echo "spare-check-test: spare_$$case gave exceptions '$$found', wanted '$$wanted'"; exit 1; }; \
+	  for kind in $${wanted//,/ }; do \
+	    grep -m 1 "^exception: $$kind " $(BUILD)/checks/spare_$$case.txt | sed "s/^/spare-check-test $$case: /"; \
+	  done; \
+	done
+	@echo "spare-check-test: the good case passed and every bad case failed for its own reason"
+
 # The checks of the project's own that sign-off runs beside the command, each with its failing case.
 OWN_CHECKS := floorplan-test floorplan-check slvt-test slvt-share scan-shift scan-shift-test \
   reset-x reset-x-test flat-timing-test flat-timing scan-enable-test scan-enable memory-clocks-test memory-clocks
