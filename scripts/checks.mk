@@ -428,7 +428,7 @@ $(addprefix spare-check-,$(LEVELS)): spare-check-%:
 	$(call spare_check,$(SPARE_DEF_$*),$($*_MACRO_LEFS),$($*_SPARE_GROUP),$(SPARE_REACH_$*),$(SPARE_RECORD_$*),spares_$*) \
 	  || status=1; \
 	sed -n 's/^figure:/spare-check $*:/p' $(BUILD)/checks/spares_$*.txt; \
-	[ $$status -eq 0 ] || { grep -m 20 '^exception' $(BUILD)/checks/spares_$*.txt; exit 1; }
+	[ $$status -eq 0 ] || { grep -m 20 '^exception: ' $(BUILD)/checks/spares_$*.txt; exit 1; }
 
 # The small cases of tests/cases/spare_cases.py: a core of 40 x 20 um with 61 cells of its own
 # and three groups of six. A level's reach and share don't suit it, so the test sets its own:
