@@ -342,6 +342,44 @@ scan-enable-test:
 	@grep -m 1 'ERROR' $(SCAN_ENABLE_DIR)/unread.log
 	@echo "scan-enable-test: the short budget, the level without scan flops and the missing SPEF failed"
 
+# parasitic annotation
+# Every check that reads SPEF runs scripts/annotation.tcl, which fails on a driver with a load but
+# no parasitics. Here it runs alone on an adder in a block under a small top. The SPEF without the
+# net across the block's port and the net to an output port alone must fail with both named, the
+# SPEF without the adder's open carry output must pass, and a report line worded otherwise must
+# stop the check.
+ANNOTATION_DIR := $(BUILD)/checks/annotation
+ANNOTATION_CASE := tests/cases/annotation
+ANNOTATION_LIBS := $(KIT_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz $(KIT_LIB)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
+
+# $(1) label, $(2) SPEF, $(3) a saved report to read instead of the timer's
+annotation_case = ANNOTATION_LIBS='$(ANNOTATION_LIBS)' ANNOTATION_NETLIST=$(ANNOTATION_CASE)/annotation.v \
+  ANNOTATION_TOP=annotation_case ANNOTATION_LABEL=$(1) ANNOTATION_SPEF=$(ANNOTATION_CASE)/$(2) ANNOTATION_SAVED=$(3) \
+  ANNOTATION_REPORT=$(ANNOTATION_DIR)/$(1).txt $(PNR) -log $(ANNOTATION_DIR)/$(1).log tests/annotation_case.tcl > /dev/null
+
+.PHONY: annotation-test
+annotation-test:
+	@mkdir -p $(ANNOTATION_DIR)
+	@rm -f $(ANNOTATION_DIR)/*.txt
+	@if $(call annotation_case,bad,annotation_bad.spef,); then \
+	  echo "annotation-test: the check passed two loaded nets without parasitics"; exit 1; fi
+	@grep -q '^FAIL bad$$' $(ANNOTATION_DIR)/bad.txt && \
+	  grep -q '^annotation: 5 of 8 drivers annotated, unannotated 1 open and 2 loaded, 0 partially' $(ANNOTATION_DIR)/bad.txt && \
+	  grep -q '^unannotated u_block/u_adder/SN, loads 1, first u_output/A$$' $(ANNOTATION_DIR)/bad.txt && \
+	  grep -q -F 'unannotated u_port.q\[0\]/Y, loads 1, first z' $(ANNOTATION_DIR)/bad.txt || \
+	  { echo "annotation-test: the two loaded nets were not named"; cat $(ANNOTATION_DIR)/bad.txt; exit 1; }
+	@cat $(ANNOTATION_DIR)/bad.txt
+	@$(call annotation_case,open,annotation_open.spef,) || \
+	  { echo "annotation-test: the check failed an open output"; cat $(ANNOTATION_DIR)/open.txt; exit 1; }
+	@grep -q '^annotation: 7 of 8 drivers annotated, unannotated 1 open and 0 loaded' $(ANNOTATION_DIR)/open.txt || \
+	  { echo "annotation-test: the open output was not counted"; cat $(ANNOTATION_DIR)/open.txt; exit 1; }
+	@cat $(ANNOTATION_DIR)/open.txt
+	@if $(call annotation_case,garbled,annotation_open.spef,$(ANNOTATION_CASE)/garbled.txt) 2>&1; then \
+	  echo "annotation-test: the check read a report line worded otherwise"; exit 1; fi
+	@grep -m 1 -o 'garbled.txt:1: not an annotation line.*' $(ANNOTATION_DIR)/garbled.log || \
+	  { echo "annotation-test: wrong failure on the garbled report"; tail -n 5 $(ANNOTATION_DIR)/garbled.log; exit 1; }
+	@echo "annotation-test: the loaded nets failed, the open output passed and the garbled report stopped the check"
+
 # SRAM clock gates
 # Every clock pin of an SRAM in a level's final netlist may pulse in no more cycles than its
 # port's enable is high, within 1%, in the workload activity that sign-off writes for the power
