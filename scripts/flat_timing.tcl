@@ -1,5 +1,7 @@
 # Flat timing of one mode at one corner: the top with every block's netlist and parasitics at its instance
 
+source [file join [file dirname [info script]] annotation.tcl]
+
 foreach lib $::env(FLAT_LIBS) {
   read_liberty $lib
 }
@@ -110,18 +112,33 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::env(FLAT_PATHS)
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(FLAT_PATHS)
-report_parasitic_annotation > $::env(FLAT_ANNOTATION)
 
-set result [expr {$setup < 0 || $hold < 0 ? "FAIL" : "PASS"}]
+# annotation
+# A run without any SPEF (as the tight-clock case) has nothing to annotate.
+if {$::env(FLAT_TOP_SPEF) ne "" || [llength $blocks]} {
+  set annotation [annotation_check $::env(FLAT_ANNOTATION)]
+} else {
+  set annotation [dict create passed 1 summary "annotation: not checked, no SPEF read" failures {}]
+}
+
+set result [expr {$setup < 0 || $hold < 0 || ![dict get $annotation passed] ? "FAIL" : "PASS"}]
 set line [format "%s %s: setup %.1f ps, hold %.1f ps, %d blocks (%s)" $result $label $setup $hold \
   [llength $blocks] [join $blocks { }]]
 set report [open $::env(FLAT_REPORT) w]
 puts $report $line
+puts $report [dict get $annotation summary]
+foreach failure [dict get $annotation failures] {
+  puts $report $failure
+}
 if {[llength $notes]} {
   puts $report [join $notes \n]
 }
 close $report
 puts "flat-timing: $line"
+puts "flat-timing: [dict get $annotation summary]"
+if {![dict get $annotation passed]} {
+  error "loaded drivers without parasitics in $label"
+}
 if {$result eq "FAIL"} {
   error "negative slack in $label"
 }

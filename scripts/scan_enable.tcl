@@ -1,5 +1,7 @@
 # scan_en from its port to every SE pin, against the shift period less the port's input budget
 
+source [file join [file dirname [info script]] annotation.tcl]
+
 foreach lib $::env(SCAN_ENABLE_LIBS) {
   read_liberty $lib
 }
@@ -112,8 +114,11 @@ if {$worst ne ""} {
     > [file rootname $::env(SCAN_ENABLE_REPORT)]_path.txt
 }
 
+# annotation
+set annotation [annotation_check [file rootname $::env(SCAN_ENABLE_REPORT)]_annotation.txt]
+
 # report
-set result [expr {[llength $unreached] || [llength $late] ? "FAIL" : "PASS"}]
+set result [expr {[llength $unreached] || [llength $late] || ![dict get $annotation passed] ? "FAIL" : "PASS"}]
 set line [format "%s %s: %d SE pins (%d flops, %d clock gates), worst %.1f ps at %s, limit %.1f ps (period %.1f less budget %.1f), %d late, %d not reached" \
   $result $::env(SCAN_ENABLE_LABEL) [llength $pins] $flops $gates $worst_arrival $worst $limit $period $budget \
   [llength $late] [llength $unreached]]
@@ -125,8 +130,16 @@ foreach pin [lrange $late 0 9] {
 foreach pin [lrange $unreached 0 9] {
   puts $report "not reached $pin"
 }
+puts $report [dict get $annotation summary]
+foreach failure [dict get $annotation failures] {
+  puts $report $failure
+}
 close $report
 puts "scan-enable: $line"
+puts "scan-enable: [dict get $annotation summary]"
+if {![dict get $annotation passed]} {
+  error "loaded drivers without parasitics in $::env(SCAN_ENABLE_LABEL)"
+}
 if {$result eq "FAIL"} {
   error "scan_en misses its SE pins in $::env(SCAN_ENABLE_LABEL)"
 }
