@@ -28,7 +28,7 @@ proc annotation_read {path} {
     } elseif {$section >= 0 && [regexp {^ (\S+)$} $line -> name]} {
       lset listed $section end+1 $name
     } elseif {$section == 1 && [llength [lindex $listed 1]] && [regexp {^  \S+$} $line]} {
-      # Some builds list the missing loads of a partially annotated driver beneath it.
+      # The open timer lists the missing loads of a partially annotated driver beneath it.
     } else {
       error "$path:$number: not an annotation line: $line"
     }
