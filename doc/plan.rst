@@ -850,6 +850,117 @@ reads each routed database and fails on any exception: a clock segment off
 its layers, a padded cell with a neighbour inside its padding, or a wire on a
 reserved track.
 
+Spare cells
+===========
+
+A functional fix found after the base layers have been made is done in metal. Its new logic
+comes from spare cells that stand in the layout from the start, tied off and unused, and only
+M1 and the layers above it change. Each level carries its own spares, because a bank is
+hardened once and its layout is placed eight times.
+
+Groups
+------
+
+A group holds the gates that the level's netlist uses most and the cells that a small fix
+usually needs: an inversion, a decode term, an enable or a select, and a bit of state. The bank's
+netlist is mostly scan flops (6,423 SDFHx1), inverters (6,155) and AND-OR gates (2,203 AO32x1,
+1,561 AO21x1, 991 AO221x1), and the top's is mostly OR2x2 (9,435, the merge chains), scan flops
+and inverters. An AO32 or AO21 makes a two-way select with an enable, NAND2, NOR2, AND2 and OR2
+make decode terms, and XNOR2 compares a bit. The flops are SDFHx1, the scan flop of both levels,
+so that a spare flop can join a chain. BUFx4 drives a new load further than a gate can.
+
+.. list-table:: Spare group of each level
+   :header-rows: 1
+   :widths: 14 62 12 12
+
+   * - level
+     - cells
+     - cells
+     - inputs
+   * - bank
+     - 4 SDFHx1, 5 INVx1, 3 NAND2x1, 3 NOR2x1, 2 AND2x2, 2 OR2x2, 2 AO21x1, 2 AO32x1,
+       AO221x1, 2 OAI21x1, XNOR2x2, BUFx4, 3 TIELOx1, TIEHIx1
+     - 32
+     - 71
+   * - top
+     - 2 SDFHx1, 3 INVx1, NAND2x1, NOR2x1, 2 AND2x2, 2 OR2x2, AO21x1, 2 AO32x1, OAI22x1,
+       BUFx4, 2 TIELOx1, TIEHIx1
+     - 19
+     - 41
+
+Every spare is LVT, as the flow's cells are. A group stands in four rows, each cell with one free
+site on either side, so the padding rule for cells with six or more signal pins (AO32x1, AO221x1)
+holds whatever is placed next to the group. The bank's block is 4.05 x 1.08 um and the top's
+2.27 x 1.08 um.
+
+Number and places
+-----------------
+
+A fix can only use spares near the logic that it changes, so every flop and logic gate of a
+level (buffers, delay cells, taps, fill and the spares aside) must stand within 30 um of a group
+in a bank and within 60 um at the top, measured along x and y from the cell's centre to the
+group's box. Within that reach, the spares make between 1% and 2% of the level's placed cells.
+
+The spare stage places the groups after the floorplan, before the first global placement, so
+that the logic is placed around them. It finds the areas of rows from the floorplan, where a
+stack of rows with the same span makes one area, and tiles every area that can hold a group
+with the fewest tiles whose centre reaches each point of the tile within the reach less 4 um.
+A group goes to the free place nearest each tile centre, clear of taps, of blockages (the
+memory pin channels at the top) and of the merge fences. Points of the rows that are still out
+of reach get more groups, and a group whose points are all reached by others is dropped. The
+stage then checks the reach once more on a grid of points over every area.
+
+In a bank the rows north of the SRAM row (115.2 x 30.5 um) take six groups and the rows south
+of it (115.2 x 18.9 um) four, 10 groups and 320 cells in all. The rows in the SRAM pin channels
+are reached from the groups above and below. At the top the north band takes one line of groups
+along its middle, the south band groups above and beside the FIFO memories, and the channels
+between banks are reached from the bands where a group stands near their mouth, or hold a
+group of their own. The top has 55 groups and 1,045 cells. The figures of the final layouts
+are in the release records.
+
+Holding a spare
+---------------
+
+Every input of a spare, the flops' clock, scan input and scan enable included, is tied to one
+of its group's TIELO cells, each of which takes at most 24 inputs. Every output is left open,
+and the TIEHI cell is kept for a fix that needs a constant one. A spare flop therefore sees no
+clock, stays off the tree and off the scan chains. Putting spare flops on the chains would
+lengthen every chain that passes them and tie the test patterns to cells that do nothing, and a
+fix that uses a flop must rewire its clock and data in any case.
+
+Spares are placed as FIRM and marked dont_touch, as are their tie nets, so global and
+detailed placement, electrical and timing repair, the clock tree and the ECO rounds leave them
+where they were put, with their masters and their ties. The tool reports the tie nets as
+constant outputs that it may not split, which is expected. The final stage compares
+every spare with the spare stage's record and stops on any spare that moved, changed master or
+gained a connection.
+
+Metal-only changes
+------------------
+
+The base layers are those below M1: well, fin, gate, dummy gate, gate cut, active, the N and P
+selects, the Vt implants (LVT, SLVT), SDT, LIG, LISD and V0. They stay as released. M1 to M9
+and the vias V1 to V8 may change. A change therefore moves no cell and changes no master, and a
+swap of Vt is not a metal-only change.
+
+A change is made on the released routed database of the level:
+
+#. The RTL is changed and synthesized, and the changed registers' fan-in cones are compared
+   with the released netlist to find the new logic.
+#. The new logic is built from spares of the groups nearest it: their inputs leave the tie
+   nets for the function's nets, their outputs drive the new loads, and dont_touch is taken off
+   only the spares that are used.
+#. A spare flop joins the tree on the leaf net of the nearest flop of its clock and branch, so
+   it needs no new clock buffer. If the fix must be testable, the flop is put into the chain
+   between two neighbouring flops of its branch (SI from the one, QN to the next) and the
+   chains file is written again. Otherwise SE and SI stay tied and the flop is listed as
+   unscanned in the change's record.
+#. Only the touched nets are routed again, with every cell fixed in place.
+
+The change must then show three things: the new netlist is equivalent to the changed RTL
+(``make equivalence-LEVEL``), the level passes sign-off, and the base layers of the new GDS
+equal those of the released GDS, layer by layer.
+
 Verification
 ============
 
