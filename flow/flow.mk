@@ -75,11 +75,22 @@ $$($(1)_OUT)/2_floorplan.odb: $$($(1)_OUT)/stamps/floorplan
 	$$($(1)_RUN) FLOW_NETLIST=$$($(1)_OUT)/1_synth.v FLOW_OUTPUT=$$@ \
 	  $$(PNR) -log $$($(1)_OUT)/2_floorplan.log $$($(1)_SCRIPTS)/floorplan.tcl > /dev/null
 
-$$($(1)_OUT)/stamps/scan: $$($(1)_OUT)/2_floorplan.odb FORCE
-	@flow/stamp.sh $$@ $$($(1)_OUT)/stamps/floorplan flow/scan.tcl
+$$($(1)_OUT)/stamps/spares: $$($(1)_OUT)/2_floorplan.odb FORCE
+	@STAMP_SETTINGS="$$($(1)_SPARE_ENV)" flow/stamp.sh $$@ $$($(1)_OUT)/stamps/floorplan flow/spares.tcl
+
+$$($(1)_OUT)/2_spares.odb: $$($(1)_OUT)/stamps/spares
+	$$($(1)_RUN) $$($(1)_SPARE_ENV) FLOW_INPUT=$$($(1)_OUT)/2_floorplan.odb FLOW_OUTPUT=$$@ \
+	  $$(PNR) -log $$($(1)_OUT)/2_spares.log flow/spares.tcl > /dev/null
+	@grep '^spares: .* groups, ' $$($(1)_OUT)/2_spares.log
+
+$$($(1)_OUT)/2_spares.tsv: $$($(1)_OUT)/2_spares.odb
+	@test -f $$@
+
+$$($(1)_OUT)/stamps/scan: $$($(1)_OUT)/2_spares.odb FORCE
+	@flow/stamp.sh $$@ $$($(1)_OUT)/stamps/spares flow/scan.tcl
 
 $$($(1)_OUT)/3_scan.odb: $$($(1)_OUT)/stamps/scan
-	$$($(1)_RUN) FLOW_INPUT=$$($(1)_OUT)/2_floorplan.odb FLOW_OUTPUT=$$@ \
+	$$($(1)_RUN) FLOW_INPUT=$$($(1)_OUT)/2_spares.odb FLOW_OUTPUT=$$@ \
 	  $$(PNR) -log $$($(1)_OUT)/3_scan.log flow/scan.tcl > /dev/null
 
 $$($(1)_OUT)/stamps/pdn: $$($(1)_OUT)/3_scan.odb FORCE
@@ -112,9 +123,10 @@ $$($(1)_OUT)/rules_check.txt: $$($(1)_OUT)/6_groute.odb flow/rules/check.tcl
 	  $$(PNR) -log $$($(1)_OUT)/rules_check.log flow/rules/check.tcl > /dev/null
 	mv $$@.part $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place $(1)-groute $(1)-rules $(1)-all
+.PHONY: $(1)-synth $(1)-floorplan $(1)-spares $(1)-scan $(1)-pdn $(1)-place $(1)-groute $(1)-rules $(1)-all
 $(1)-synth: $$($(1)_OUT)/1_synth.v
 $(1)-floorplan: $$($(1)_OUT)/2_floorplan.odb
+$(1)-spares: $$($(1)_OUT)/2_spares.odb
 $(1)-scan: $$($(1)_OUT)/3_scan.odb
 $(1)-pdn: $$($(1)_OUT)/4_pdn.odb
 $(1)-place: $$($(1)_OUT)/5_place.odb $$($(1)_OUT)/placed.png
@@ -137,6 +149,14 @@ wdb_bank_MACRO_LEFS := $(SRAM_LEF)
 BANK_PARITY_SRAM ?= *parity*
 # the outline frozen with the RTL: 115.182 x 82.89 um
 wdb_bank_ENV := FLOW_PARITY_SRAM='$(BANK_PARITY_SRAM)' BANK_DIE_HEIGHT=82.89
+# Spare group: the bank's most used gates, state and select cells, and ties for 71 inputs
+# (plan, section Spare cells). Every flop and gate must stand within 30 um of a group.
+wdb_bank_SPARE_GROUP := SDFHx1_ASAP7_75t_L 4 INVx1_ASAP7_75t_L 5 NAND2x1_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 3 \
+  AND2x2_ASAP7_75t_L 2 OR2x2_ASAP7_75t_L 2 AO21x1_ASAP7_75t_L 2 AO32x1_ASAP7_75t_L 2 AO221x1_ASAP7_75t_L 1 \
+  OAI21x1_ASAP7_75t_L 2 XNOR2x2_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 1 TIELOx1_ASAP7_75t_L 3 TIEHIx1_ASAP7_75t_L 1
+wdb_bank_SPARE_REACH := 30
+wdb_bank_PICTURE_WIDTH := 1600
+wdb_bank_SPARE_ENV := SPARE_GROUP='$(wdb_bank_SPARE_GROUP)' SPARE_REACH=$(wdb_bank_SPARE_REACH)
 $(eval $(call flow_level,wdb_bank))
 
 # abstract of the placed bank, for a top that starts before the bank is routed
@@ -242,6 +262,11 @@ $$($(1)_OUT)/routed.png: $$($(1)_OUT)/final.def flow/routed_picture.tcl
 	FLOW_INPUT=$$< FLOW_OUTPUT=$$@ FLOW_MACRO_LEFS='$$($(1)_MACRO_LEFS)' PICTURE_RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $$(THREADS) flow/routed_picture.tcl > $$($(1)_OUT)/routed_picture.log 2>&1
 
+# the same layout with its spare groups marked
+$$($(1)_OUT)/spares.png: $$($(1)_OUT)/final.def flow/spares_picture.py
+	PICTURE_DEF=$$< PICTURE_LEFS='$$(FLOW_CELL_LEFS) $$($(1)_MACRO_LEFS)' PICTURE_OUTPUT=$$@ PICTURE_WIDTH=$$($(1)_PICTURE_WIDTH) \
+	  $$(PYTHON_EXE) flow/spares_picture.py > $$($(1)_OUT)/spares_picture.log 2>&1 || { cat $$($(1)_OUT)/spares_picture.log; exit 1; }
+
 # views for the level above, each in a session of its own
 $$($(1)_OUT)/$(1).lef: $$($(1)_OUT)/final.odb flow/views.tcl
 	$$($(1)_RUN) FLOW_CORNERS=slow FLOW_INPUT=$$< FLOW_VIEW=lef FLOW_OUTPUT=$$@ \
@@ -258,7 +283,7 @@ $(1)-route: $$($(1)_OUT)/8_route.odb
 $(1)-eco: $$($(1)_OUT)/9_eco.odb
 $(1)-final: $$($(1)_OUT)/final.odb
 $(1)-final-rules: $$($(1)_OUT)/final_rules_check.txt
-$(1)-gds: $$($(1)_OUT)/final.gds $$($(1)_OUT)/routed.png
+$(1)-gds: $$($(1)_OUT)/final.gds $$($(1)_OUT)/routed.png $$($(1)_OUT)/spares.png
 $(1)-views: $$($(1)_OUT)/$(1).lef $$(foreach corner,ss tt ff,$$($(1)_OUT)/$(1)_$$(corner).lib)
 endef
 

@@ -35,6 +35,15 @@ wdb_top_CORNER_LIBS := FLOW_MACRO_LIBS_SLOW="$(SRAM_LIB) $(WDB_BANK_LIB)" \
   FLOW_MACRO_LIBS_FAST="$(SRAM_LIB) $(WDB_BANK_LIB_FAST)" FLOW_MACRO_LIBS_TYPICAL="$(SRAM_LIB) $(WDB_BANK_LIB_TYPICAL)"
 wdb_top_ENV += $(wdb_top_CORNER_LIBS)
 
+# Spare group: the top's most used gates, state and select cells, and ties for 41 inputs
+# (plan, section Spare cells). Every flop and gate must stand within 60 um of a group.
+wdb_top_SPARE_GROUP := SDFHx1_ASAP7_75t_L 2 INVx1_ASAP7_75t_L 3 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1 \
+  AND2x2_ASAP7_75t_L 2 OR2x2_ASAP7_75t_L 2 AO21x1_ASAP7_75t_L 1 AO32x1_ASAP7_75t_L 2 OAI22x1_ASAP7_75t_L 1 \
+  BUFx4_ASAP7_75t_L 1 TIELOx1_ASAP7_75t_L 2 TIEHIx1_ASAP7_75t_L 1
+wdb_top_SPARE_REACH := 60
+wdb_top_PICTURE_WIDTH := 3000
+wdb_top_SPARE_ENV := SPARE_GROUP='$(wdb_top_SPARE_GROUP)' SPARE_REACH=$(wdb_top_SPARE_REACH)
+
 $(eval $(call flow_level,wdb_top))
 
 # The top is synthesized against the bank's timing model.
