@@ -105,6 +105,16 @@ $(HANDOFF)/$(1)/$(1)_chains.txt: $(HANDOFF)/$(1)/stamps/chains
 	  $$(PNR) -log $(HANDOFF)/$(1)/logs/chains.log flow/handoff_chains.tcl > /dev/null
 	$$(HANDOFF_RECORD) --file $$@ --stage handoff-chains --level $(1) --mode shift
 
+$(HANDOFF)/$(1)/stamps/spares: $(BUILD)/$(1)/final.odb FORCE
+	@mkdir -p $$(@D) && flow/stamp.sh $$@ $(BUILD)/$(1)/stamps/final flow/handoff_spares.tcl
+
+$(HANDOFF)/$(1)/$(1)_spares.csv: $(HANDOFF)/$(1)/stamps/spares
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	FLOW_INPUT=$(BUILD)/$(1)/final.odb FLOW_OUTPUT=$$@ \
+	  $$(PNR) -log $(HANDOFF)/$(1)/logs/spares.log flow/handoff_spares.tcl > /dev/null
+	@grep '^handoff:' $(HANDOFF)/$(1)/logs/spares.log
+	$$(HANDOFF_RECORD) --file $$@ --stage handoff-spares --level $(1)
+
 $(HANDOFF)/$(1)/stamps/final: $(BUILD)/$(1)/final.odb FORCE
 	@mkdir -p $$(@D) && flow/stamp.sh $$@ $(BUILD)/$(1)/stamps/final
 
@@ -124,6 +134,7 @@ $(foreach mode,$($(1)_HANDOFF_MODELS),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_lib_rules,$(1),$(mode),$(corner)))))
 
 $(1)_HANDOFF_FILES := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_chains.txt \
+  $(HANDOFF)/$(1)/$(1)_spares.csv \
   $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
   $(foreach mode,$($(1)_HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(1),$(mode),$(corner)))) \
   $(foreach mode,$($(1)_HANDOFF_MODELS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lib,$(1),$(mode),$(corner))))
