@@ -45,9 +45,9 @@ pending-gate-test:
 # Three lanes side by side: the RTL items, the flow of both levels with the top's layout items
 # (the longest chain), and the checks of each level once its flow has finished.
 CI_STEPS := lock signoff-rtl-wdb_top signoff-rtl-wdb_bank rules-test slvt-test pending-gate-test hold-classes-test \
-  memory-clocks-test '|' wdb_bank-gds wdb_bank-views wdb_top-gds signoff-layout-wdb_top \
-  '|' @wdb_bank-views floorplan-test rules-final-wdb_bank equivalence-wdb_bank signoff-early-wdb_bank \
-  signoff-layout-wdb_bank @wdb_top-gds rules-final-wdb_top equivalence-wdb_top signoff-early-wdb_top \
+  memory-clocks-test spare-check-test annotation-test '|' wdb_bank-gds wdb_bank-views wdb_top-gds signoff-layout-wdb_top \
+  '|' @wdb_bank-views floorplan-test rules-final-wdb_bank spare-check-wdb_bank equivalence-wdb_bank signoff-early-wdb_bank \
+  signoff-layout-wdb_bank @wdb_top-gds rules-final-wdb_top spare-check-wdb_top equivalence-wdb_top signoff-early-wdb_top \
   floorplan-check slvt-share
 
 .PHONY: ci
@@ -440,13 +440,7 @@ memory-clocks-test:
 # spare cells
 # Each level's routed layout against its group of spares, the record that the flow wrote when it
 # placed them, a reach from every flop and logic gate and a share of the placed cells.
-# Placeholder groups, used only until the flow defines wdb_bank_SPARE_GROUP and wdb_top_SPARE_GROUP
-wdb_bank_SPARE_GROUP ?= SDFHx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 INVx1_ASAP7_75t_L 4 \
-  TIELOx1_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L 1
-wdb_top_SPARE_GROUP ?= $(wdb_bank_SPARE_GROUP)
-
-SPARE_REACH_wdb_bank := 30
-SPARE_REACH_wdb_top := 60
+# The groups and reaches are the flow's (wdb_bank_SPARE_GROUP, wdb_bank_SPARE_REACH and the top's).
 SPARE_DEF_wdb_bank ?= $(BUILD)/wdb_bank/final.def
 SPARE_DEF_wdb_top ?= $(BUILD)/wdb_top/final.def
 SPARE_RECORD_wdb_bank ?= $(BUILD)/wdb_bank/2_spares.tsv
@@ -463,10 +457,20 @@ $(addprefix spare-check-,$(LEVELS)): spare-check-%:
 	@mkdir -p $(BUILD)/checks
 	@rm -f $(BUILD)/checks/spares_$*.txt
 	@status=0; \
-	$(call spare_check,$(SPARE_DEF_$*),$($*_MACRO_LEFS),$($*_SPARE_GROUP),$(SPARE_REACH_$*),$(SPARE_RECORD_$*),spares_$*) \
+	$(call spare_check,$(SPARE_DEF_$*),$($*_MACRO_LEFS),$($*_SPARE_GROUP),$($*_SPARE_REACH),$(SPARE_RECORD_$*),spares_$*) \
 	  || status=1; \
 	sed -n 's/^figure:/spare-check $*:/p' $(BUILD)/checks/spares_$*.txt; \
 	[ $$status -eq 0 ] || { grep -m 20 '^exception: ' $(BUILD)/checks/spares_$*.txt; exit 1; }
+
+# The spares' own power at the typical corner, from each level's final netlist
+.PHONY: spare-power
+spare-power:
+	@mkdir -p $(BUILD)/checks
+	@$(foreach level,$(LEVELS), \
+	  SPARE_LIBS='$(call kit_corner_libs,TT) $(if $(filter wdb_top,$(level)),$(BUILD)/wdb_bank/wdb_bank_tt.lib)' SPARE_NETLIST=$(BUILD)/$(level)/final.v SPARE_TOP=$(level) \
+	  SPARE_REPORT=$(BUILD)/checks/spare_power_$(level).txt \
+	  $(PNR) -log $(BUILD)/checks/spare_power_$(level).log scripts/spare_power.tcl > /dev/null && \
+	  sed 's/^/spare-power $(level): /' $(BUILD)/checks/spare_power_$(level).txt &&) true
 
 # The small cases of tests/cases/spare_cases.py: a core of 40 x 20 um with 61 cells of its own
 # and three groups of six. A level's reach and share don't suit it, so the test sets its own:
@@ -502,7 +506,8 @@ spare-check-test:
 
 # The checks of the project's own that sign-off runs beside the command, each with its failing case.
 OWN_CHECKS := floorplan-test floorplan-check slvt-test slvt-share scan-shift scan-shift-test \
-  reset-x reset-x-test flat-timing-test flat-timing scan-enable-test scan-enable memory-clocks-test memory-clocks
+  reset-x reset-x-test flat-timing-test flat-timing scan-enable-test scan-enable memory-clocks-test memory-clocks \
+  spare-check-test spare-check annotation-test
 
 # Survivor 28 by induction on host_issue_miter, and a wrong mark index that the same proof
 # must find apart at the ports (exit 1 of the script; a proof or no answer fails the target).
