@@ -15,8 +15,10 @@ proc um {value} {
 }
 
 # group contents
-# Cells go widest first into the shortest of the block's rows, each with one free site on either
-# side, so that the padding rule holds for every spare whatever stands next to it.
+# Cells go widest first into the shortest of the block's rows, with one free site between two
+# cells and at the block's edges, and two where a padded cell (six or more signal pins) meets
+# another padded cell or the edge. The padding rule then holds for every spare whatever stands
+# next to the group.
 set members {}
 set ties {}
 dict for {name count} $::env(SPARE_GROUP) {
@@ -35,24 +37,41 @@ dict for {name count} $::env(SPARE_GROUP) {
 if {![llength $ties]} {
   error "a spare group needs a TIELO cell of its own"
 }
+proc padded {master} {
+  expr {[lsearch -exact $::rules_padded_masters [$master getName]] >= 0}
+}
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set lanes [lrepeat $block_rows {}]
-set lane_width [lrepeat $block_rows $site_width]
+set lane_end [lrepeat $block_rows 0]
+set lane_last [lrepeat $block_rows ""]
 foreach member [lsort -decreasing -integer -command {apply {{a b} {
   expr {[[lindex $a 0] getWidth] - [[lindex $b 0] getWidth]}
 }}} $members] {
   set lane 0
   for {set index 1} {$index < $block_rows} {incr index} {
-    if {[lindex $lane_width $index] < [lindex $lane_width $lane]} {
+    if {[lindex $lane_end $index] < [lindex $lane_end $lane]} {
       set lane $index
     }
   }
-  set x [lindex $lane_width $lane]
+  set master [lindex $member 0]
+  set last [lindex $lane_last $lane]
+  if {$last eq ""} {
+    set gap [expr {1 + [padded $master]}]
+  } else {
+    set gap [expr {max(1, [padded $last] + [padded $master])}]
+  }
+  set x [expr {[lindex $lane_end $lane] + $gap * $site_width}]
   lset lanes $lane [concat [lindex $lanes $lane] [list [list {*}$member $x]]]
-  lset lane_width $lane [expr {$x + [[lindex $member 0] getWidth] + $site_width}]
+  lset lane_end $lane [expr {$x + [$master getWidth]}]
+  lset lane_last $lane $master
 }
-set group_width [tcl::mathfunc::max {*}$lane_width]
+set group_width 0
+for {set lane 0} {$lane < $block_rows} {incr lane} {
+  set last [lindex $lane_last $lane]
+  set width [expr {[lindex $lane_end $lane] + (1 + ($last ne "" && [padded $last])) * $site_width}]
+  set group_width [expr {max($group_width, $width)}]
+}
 set group_height [expr {$block_rows * $row_height}]
 puts [format "spares: a group holds %d cells in %d rows, %.3f x %.3f um" [llength $members] $block_rows \
   [um $group_width] [um $group_height]]
