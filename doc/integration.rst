@@ -400,6 +400,32 @@ check found no exception. The final bank gave none either (150 clock nets, 5,137
 (``tests/cases/rules_bad.def``, ``tests/cases/rules_bad_top.def``) and passes only if it fails
 on both with every kind of exception.
 
+Spare cells
+===========
+
+Both levels carry spare cells for a functional fix made in metal only (Aktobe-WDB plan, section
+Spare cells). Each bank holds 10 groups of 32 cells and the top 55 groups of 19, so the block has
+8 x 320 + 1,045 = 3,605 spares. Every spare is fixed, its inputs are tied to its group's own
+TIELO cells and its outputs are open. Spare flops see no clock and are on no scan chain.
+
+``make handoff`` writes the spare list of each level, ``wdb_bank_spares.csv`` and
+``wdb_top_spares.csv``, from the final database and names it in the manifest. A line gives the
+instance, its cell, its group, its lower left corner in um, its orientation and the tie nets on
+its inputs. A bank's spares stand in each of the eight bank instances under the same names, so
+group ``g04`` of ``u_bank5`` is ``u_bank5/spare_g04_*``.
+
+A metal-only change keeps every layer below M1 as released: well, fin, gate, dummy gate, gate
+cut, active, the N and P selects, the Vt implants, SDT, LIG, LISD and V0. It may change M1 to M9
+and the vias V1 to V8. A change inside a bank changes the bank's layout, so all eight instances
+change with it and the top's GDS is merged again with the new bank. The change takes spares of
+the groups nearest the logic it alters (the list gives their places), moves their inputs from
+the tie nets to the function's nets, drives the new loads from their outputs and routes only the
+touched nets again. A spare flop's clock pin goes on the leaf net of a neighbouring flop of the
+same clock, and it joins a scan chain only if the fix must be testable, in which case the chains
+file is written again. A changed level must show that its new netlist is equivalent to the
+changed RTL, that it passes sign-off, and that the base layers of its new GDS equal those of the
+released GDS layer by layer.
+
 Estimates
 =========
 
