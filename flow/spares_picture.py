@@ -91,8 +91,8 @@ def main():
     if not groups:
         sys.exit("spares_picture: no spare cells in " + os.environ["PICTURE_DEF"])
 
-    # Each group is marked by a ring a fiftieth of the die's width around it, and named.
-    ring = (die[2] - die[0]) / 50
+    # Each group is marked by a ring a fortieth of the die's smaller side around it, and named.
+    ring = min(die[2] - die[0], die[3] - die[1]) / 40
     for group, extent in groups.items():
         outer = extent.enlarged(ring, ring)
         region = db.Region(outer.to_itype(layout.dbu)) - db.Region(

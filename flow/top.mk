@@ -164,6 +164,10 @@ $(BUILD)/wdb_top/routed.png: $(BUILD)/wdb_top/final.def flow/routed_picture.tcl
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_MACRO_LEFS='$(wdb_top_MACRO_LEFS)' PICTURE_RESOLUTION=0.6 PICTURE_TOP_LAYER=M7 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $(THREADS) flow/routed_picture.tcl > $(BUILD)/wdb_top/routed_picture.log 2>&1
 
+$(BUILD)/wdb_top/spares.png: $(BUILD)/wdb_top/final.def flow/spares_picture.py
+	PICTURE_DEF=$< PICTURE_LEFS='$(FLOW_CELL_LEFS) $(wdb_top_MACRO_LEFS)' PICTURE_OUTPUT=$@ PICTURE_WIDTH=$(wdb_top_PICTURE_WIDTH) \
+	  $(PYTHON_EXE) flow/spares_picture.py > $(BUILD)/wdb_top/spares_picture.log 2>&1 || { cat $(BUILD)/wdb_top/spares_picture.log; exit 1; }
+
 # functional-mode timing of the routed top, with scan_en held at 0
 $(BUILD)/wdb_top/final_func.txt: $(BUILD)/wdb_top/final.odb flow/top/func_timing.tcl $(wdb_top_SDC) $(WDB_BANK_LIB_FAST)
 	$(wdb_top_RUN) FLOW_CORNERS='slow fast' FLOW_INPUT=$< FLOW_SPEF=$(BUILD)/wdb_top/final.spef TIMING_REPORT=$@ \
@@ -189,7 +193,7 @@ wdb_top-route: $(BUILD)/wdb_top/8_route.odb
 wdb_top-eco: $(BUILD)/wdb_top/9_eco.odb
 wdb_top-final: $(BUILD)/wdb_top/final.odb $(BUILD)/wdb_top/final_func.txt
 wdb_top-final-rules: $(BUILD)/wdb_top/final_rules_check.txt
-wdb_top-gds: $(BUILD)/wdb_top/final.gds $(BUILD)/wdb_top/routed.png
+wdb_top-gds: $(BUILD)/wdb_top/final.gds $(BUILD)/wdb_top/routed.png $(BUILD)/wdb_top/spares.png
 wdb_top-views: $(BUILD)/wdb_top/wdb_top.lef $(foreach corner,ss tt ff,$(BUILD)/wdb_top/wdb_top_$(corner).lib) \
   $(BUILD)/wdb_top/wdb_top.sdc
 flow-all: wdb_top-final wdb_top-gds wdb_top-views
