@@ -302,7 +302,17 @@ if {$role eq "top"} {
 # nets, a latch on the launching flop's clock net must stand between them. Only the floorplan and
 # placed databases are checked, where a branch is still one net.
 source scripts/scan_trace.tcl
-set scan_flops [lmap inst [$block getInsts] {expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+# Spare flops stay off the chains (plan, section Spare cells); the spare check holds their ties.
+set scan_flops {}
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
+    lappend scan_flops $inst
+  }
+}
 if {![llength $scan_flops] && $stage eq "floorplan"} {
   figure "scan: no scan flops yet, chains not checked"
 } elseif {![llength $scan_flops]} {
@@ -371,7 +381,7 @@ if {![llength $scan_flops] && $stage eq "floorplan"} {
   if {$missed} {
     exception chain "$missed of [llength $scan_flops] scan flops on no chain"
   }
-  figure "scan: [llength $scan_flops] scan flops, $own_chains chains of this level ([join $lengths {, }]), $block_chains through blocks"
+  figure "scan: [llength $scan_flops] scan flops, $own_chains chains of this level ([join $lengths {, }]), $block_chains through blocks, $spare_flops spare flops off the chains"
   figure "scan: $crossings crossings between clock nets, $latches lockup latches"
 }
 
