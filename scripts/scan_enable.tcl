@@ -72,11 +72,18 @@ set_input_delay 0 -clock $clock $port
 
 # scan enable pins
 # Clock gates have SE pins before scan insertion too, so a level counts only if it has scan flops.
+# Spare flops hold SE tied low until a change puts them on a chain, so they are counted apart.
 set pins {}
 set flops 0
 set gates 0
+set spares 0
 foreach pin [get_pins -hierarchical */SE] {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {[string match spare_* [lindex [split [get_full_name $cell] /] end]]} {
+    incr spares
+    continue
+  }
   if {[string match SDF* $master]} {
     incr flops
   } elseif {[string match ICG* $master]} {
@@ -119,9 +126,9 @@ set annotation [annotation_check [file rootname $::env(SCAN_ENABLE_REPORT)]_anno
 
 # report
 set result [expr {[llength $unreached] || [llength $late] || ![dict get $annotation passed] ? "FAIL" : "PASS"}]
-set line [format "%s %s: %d SE pins (%d flops, %d clock gates), worst %.1f ps at %s, limit %.1f ps (period %.1f less budget %.1f), %d late, %d not reached" \
+set line [format "%s %s: %d SE pins (%d flops, %d clock gates), worst %.1f ps at %s, limit %.1f ps (period %.1f less budget %.1f), %d late, %d not reached, %d spare flops apart" \
   $result $::env(SCAN_ENABLE_LABEL) [llength $pins] $flops $gates $worst_arrival $worst $limit $period $budget \
-  [llength $late] [llength $unreached]]
+  [llength $late] [llength $unreached] $spares]
 set report [open $::env(SCAN_ENABLE_REPORT) w]
 puts $report $line
 foreach pin [lrange $late 0 9] {
