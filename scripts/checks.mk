@@ -504,6 +504,47 @@ spare-check-test:
 	done
 	@echo "spare-check-test: the good case passed and every bad case failed for its own reason"
 
+# base layers
+# A metal-only change must leave every layer below M1 as released. RELEASED and CHANGED name the
+# two GDS files, and TOP names their top cell where a file has more than one.
+BASE_LAYERS = $(PYTHON_EXE) scripts/base_layers.py --threads $(THREADS)
+
+.PHONY: base-layers
+base-layers:
+	@[ -n "$(RELEASED)" ] && [ -n "$(CHANGED)" ] || { echo "base-layers: give RELEASED=GDS CHANGED=GDS [TOP=cell]"; exit 1; }
+	@mkdir -p $(BUILD)/checks
+	@rm -f $(BUILD)/checks/base_layers.txt
+	@$(BASE_LAYERS) --released $(RELEASED) --changed $(CHANGED) $(if $(TOP),--top $(TOP)) --report $(BUILD)/checks/base_layers.txt
+
+# The cases of tests/cases/base_layers_cases.py, two rows of five cells on the kit's layers. Each
+# must give exactly the failures listed (kind, then the layer where there is one) or pass. A cell
+# moved by one site changes every base layer that it draws, an SLVT swap the two Vt layers alone,
+# and a change of M1, M2 and V1 must pass and name those three layers.
+BASE_CASE = tests/cases/base_$(1).gds
+BASE_MOVED := $(foreach layer,1/0 1/251 2/0 3/251 7/0 10/0 11/0 12/0 13/0 16/0 17/0 18/0 88/0 98/0,differs:$(layer))
+BASE_BARE := $(foreach layer,1/0 2/0 7/0 10/0 11/0 12/0 13/0 16/0 17/0 18/0 88/0,empty:$(layer))
+
+# $(1) case, $(2) released, $(3) changed, $(4) top or nothing, $(5) the failures wanted or pass
+base_layers_case = report=$(BUILD)/checks/base_layers_$(1).txt; found=pass; \
+  $(BASE_LAYERS) --released $(2) --changed $(3) $(if $(4),--top $(4)) --report $$report > /dev/null || \
+  found=$$(sed -n 's/^fail: \(differs\|empty\) \([0-9]*\/[0-9]*\) .*/\1:\2/p; s/^fail: \([a-z]*\) .*/\1/p' $$report | paste -sd ' '); \
+  [ "$$found" = "$(5)" ] || { echo "base-layers-test: $(1) gave '$$found', wanted '$(5)'"; exit 1; }; \
+  echo "base-layers-test $(1): $$(grep -m 1 '^verdict: ' $$report)"
+
+.PHONY: base-layers-test
+base-layers-test:
+	@mkdir -p $(BUILD)/checks
+	@rm -f $(BUILD)/checks/base_layers_*.txt
+	@$(call base_layers_case,metal,$(call BASE_CASE,released),$(call BASE_CASE,metal),,pass)
+	@grep -qx 'other layers changed: 19/0 M1, 20/0 M2, 21/0 V1' $(BUILD)/checks/base_layers_metal.txt || \
+	  { echo "base-layers-test: the metal case names other layers"; grep '^other' $(BUILD)/checks/base_layers_metal.txt; exit 1; }
+	@$(call base_layers_case,moved,$(call BASE_CASE,released),$(call BASE_CASE,moved),,$(BASE_MOVED))
+	@$(call base_layers_case,vt,$(call BASE_CASE,released),$(call BASE_CASE,vt),,differs:97/0 differs:98/0)
+	@$(call base_layers_case,missing,$(call BASE_CASE,released),$(call BASE_CASE,missing),,read)
+	@$(call base_layers_case,bare,$(call BASE_CASE,bare),$(call BASE_CASE,bare),,$(BASE_BARE))
+	@$(call base_layers_case,top,$(call BASE_CASE,released),$(call BASE_CASE,released),wdb_top,top)
+	@echo "base-layers-test: the metal change passed and every other case failed for its own reason"
+
 # The checks of the project's own that sign-off runs beside the command, each with its failing case.
 OWN_CHECKS := floorplan-test floorplan-check slvt-test slvt-share scan-shift scan-shift-test \
   reset-x reset-x-test flat-timing-test flat-timing scan-enable-test scan-enable memory-clocks-test memory-clocks \
