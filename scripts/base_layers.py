@@ -111,8 +111,8 @@ def drawn_area(region):
 def compare(sides, number, datatype, store, polygons, strings):
     """Polygon and text counts, areas and XOR of one layer, flattened from the two tops.
 
-    Each deep region walks the whole hierarchy, some 2 s a file at the top, so a layer without
-    polygons or texts in either file is not built.
+    A layer costs seconds at the top even where both files leave it empty, so regions are built
+    only for the kinds of shape that one of the files holds on it.
     """
     iterators = [layout.begin_shapes(top, layout.layer(number, datatype)) for layout, top in sides]
     dbu2 = sides[0][0].dbu ** 2
