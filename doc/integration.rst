@@ -424,7 +424,7 @@ touched nets again. A spare flop's clock pin goes on the leaf net of a neighbour
 same clock, and it joins a scan chain only if the fix must be testable, in which case the chains
 file is written again. A changed level must show that its new netlist is equivalent to the
 changed RTL, that it passes sign-off, and that the base layers of its new GDS equal those of the
-released GDS layer by layer.
+released GDS layer by layer (``make base-layers RELEASED=old.gds CHANGED=new.gds``).
 
 Estimates
 =========

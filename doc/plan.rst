@@ -959,7 +959,8 @@ A change is made on the released routed database of the level:
 
 The change must then show three things: the new netlist is equivalent to the changed RTL
 (``make equivalence-LEVEL``), the level passes sign-off, and the base layers of the new GDS
-equal those of the released GDS, layer by layer.
+equal those of the released GDS, layer by layer (``make base-layers RELEASED=... CHANGED=...``,
+which XORs every layer below M1 and fails on any difference).
 
 Verification
 ============

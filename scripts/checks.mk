@@ -45,7 +45,7 @@ pending-gate-test:
 # Three lanes side by side: the RTL items, the flow of both levels with the top's layout items
 # (the longest chain), and the checks of each level once its flow has finished.
 CI_STEPS := lock signoff-rtl-wdb_top signoff-rtl-wdb_bank rules-test slvt-test pending-gate-test hold-classes-test \
-  memory-clocks-test spare-check-test annotation-test '|' wdb_bank-gds wdb_bank-views wdb_top-gds signoff-layout-wdb_top \
+  memory-clocks-test spare-check-test annotation-test base-layers-test '|' wdb_bank-gds wdb_bank-views wdb_top-gds signoff-layout-wdb_top \
   '|' @wdb_bank-views floorplan-test rules-final-wdb_bank spare-check-wdb_bank equivalence-wdb_bank signoff-early-wdb_bank \
   signoff-layout-wdb_bank @wdb_top-gds rules-final-wdb_top spare-check-wdb_top equivalence-wdb_top signoff-early-wdb_top \
   floorplan-check slvt-share
