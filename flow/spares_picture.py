@@ -117,9 +117,11 @@ def main():
         properties.width = 2 if name in ("die", "group") else 0
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
-    view.zoom_box(box(*die).enlarged(ring, ring))
+    # The frame leaves room for the names of the groups at the east edge.
+    frame = box(*die).enlarged(4 * ring, 1.5 * ring)
+    view.zoom_box(frame)
     width = int(os.environ.get("PICTURE_WIDTH", "1600"))
-    height = int(width * (die[3] - die[1] + 2 * ring) / (die[2] - die[0] + 2 * ring)) + 1
+    height = int(width * frame.height() / frame.width()) + 1
     view.save_image(os.environ["PICTURE_OUTPUT"], width, height)
     print(f"spares_picture: {spares} spare cells in {len(groups)} groups marked")
 
