@@ -404,9 +404,10 @@ Spare cells
 ===========
 
 Both levels carry spare cells for a functional fix made in metal only (Aktobe-WDB plan, section
-Spare cells). Each bank holds 10 groups of 32 cells and the top 55 groups of 19, so the block has
-8 x 320 + 1,045 = 3,605 spares. Every spare is fixed, its inputs are tied to its group's own
-TIELO cells and its outputs are open. Spare flops see no clock and are on no scan chain.
+Spare cells). Each bank holds 10 groups of 32 cells and the top 55 groups of 19 (run
+``clean_12``), so the block has 8 x 320 + 1,045 = 3,605 spares. Every spare is fixed, its inputs
+are tied to its group's own TIELO cells and its outputs are open. Spare flops see no clock and
+are on no scan chain.
 
 ``make handoff`` writes the spare list of each level, ``wdb_bank_spares.csv`` and
 ``wdb_top_spares.csv``, from the final database and names it in the manifest. A line gives the

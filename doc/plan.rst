@@ -888,10 +888,11 @@ so that a spare flop can join a chain. BUFx4 drives a new load further than a ga
      - 19
      - 41
 
-Every spare is LVT, as the flow's cells are. A group stands in four rows, each cell with one free
-site on either side, so the padding rule for cells with six or more signal pins (AO32x1, AO221x1)
-holds whatever is placed next to the group. The bank's block is 4.05 x 1.08 um and the top's
-2.27 x 1.08 um.
+Every spare is LVT, as the flow's cells are. A group stands in four rows with one free site
+between cells and at the group's edges, and two where a padded cell (six or more signal pins,
+AO32x1 and AO221x1 here) meets another padded cell or the edge, so the padding rule holds
+whatever is placed next to the group. The bank's block is 4.05 x 1.08 um and the top's
+2.32 x 1.08 um.
 
 Number and places
 -----------------

@@ -58,3 +58,7 @@ top_mem_3,wdb_top,final,11.8,0.0,3.1,,0,,tree feeds for SRAM pins only from nets
 top_mem_4,wdb_top,final,21.9,0.0,2.9,,0,87834,nearest net where none is within reach; no slew or capacitance miss; placed 60371; hold buffers 7971 (50 scan 4925 functional 2996 port); bank layout unchanged
 clean_10,both,sign-off,23.0,0.0,2.9,,0,,make signoff --record from a fresh clone of d11ea77: SIGNOFF PASS at wdb_bank and wdb_top with the lock compared and the bench locked; own checks 14 of 14; bank 39.71 mW top 439.68 mW; placed 60371 + 8 x 27654; 67 min 35 s
 clean_11,both,sign-off,23.0,0.0,2.9,,0,,make signoff --record from a fresh clone of the release commit d854402 (v1.3): SIGNOFF PASS at wdb_bank and wdb_top with the lock compared; own checks 14 of 14; layouts and recorded figures equal to clean_10; 65 min 22 s beside CI (22 of 22 in 29 min 44 s)
+bank_spares_1,wdb_bank,final,40.5,0.0,8.2,,0,,spare stage: 10 groups of 32 (320 cells) fixed and tied before the first placement; final log none moved resized or connected; whole bank sign-off run passed; hold buffers 484 against 816
+top_spares_1,wdb_top,placement,,,,,,,spare stage 55 groups of 19; placement check failed: second AO32x1 of each group inside the first one's padding (one free site between two padded cells)
+top_spares_2,wdb_top,final,35.1,0.0,3.2,,0,,two sites where padded cells meet; 55 groups 1045 cells; none moved resized or connected; spare check worst reach 53.9 um share 1.71%; placed 61251 (60206 others)
+clean_12,both,sign-off,33.5,0.0,3.2,,0,,make signoff --record from a fresh clone of d01e1cb: SIGNOFF PASS at wdb_bank and wdb_top with the lock compared and the bench locked; own checks 17 of 17; bank 39.55 mW top 437.97 mW; spares 8 x 320 + 1045; 56 min 44 s; CI 26 of 26 in 26 min 44 s

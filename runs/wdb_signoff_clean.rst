@@ -384,3 +384,55 @@ CI (``.ci/run``) from a fresh clone of the same commit with an empty HOME passed
 29 minutes 44 seconds, beside clean_11; ``memory-clocks-test`` is the new step. ``make handoff``
 on the clean_10 build wrote 33 views, and ``make mutant-proofs`` passed on the new RTL (survivor
 28 by induction, 96 and 99 equal from reset, the wrong-index case found apart).
+
+Release 1.4 clean run (clean_12)
+--------------------------------
+
+The same command in a fresh clone of ``d01e1cb``, with the spare stage, the spare check and the
+annotation check in place and the lock folder beside it, took 56 minutes 44 seconds beside the CI
+run below. Its bank and top DEFs are byte-identical to those of the working build that the
+spare record (``runs/wdb_spares.rst``) describes.
+
+::
+
+  PASS wdb_bank-gds (76 s)
+  PASS wdb_bank-views (11 s)
+  PASS wdb_top-gds (444 s)
+  PASS wdb_top-views (16 s)
+  PASS signoff-whole-wdb_bank (392 s)
+  PASS signoff-whole-wdb_top (2407 s)
+  PASS rules-final-wdb_bank (1 s)
+  PASS rules-final-wdb_top (2 s)
+  PASS own-checks (54 s)
+  ci: 9 passed, 0 failed
+
+  SIGNOFF PASS wdb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS wdb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks passed 17 of 17, the 14 of release 1.3 and spare-check-test, spare-check and
+annotation-test. Flat timing read setup +35.9 ps at SS and hold +2.7 ps at FF in the functional
+mode, with 285,062 of 291,814 drivers annotated and the other 6,752 open outputs (spare outputs
+and full adders' CON pins), none with a load.
+
+======================================  ===========================  ===========================
+figure                                  release 1.3 (clean_11)       release 1.4 (clean_12)
+======================================  ===========================  ===========================
+bank setup SS / hold FF                 +42.6 / +8.4 ps              +47.6 / +8.2 ps
+top setup SS / hold FF                  +23.0 / +2.9 ps              +33.5 / +3.2 ps
+bank drop VDD / VSS                     0.22% / 0.25%                0.29% / 0.33%
+top drop VDD / VSS                      1.47% / 1.36%                1.48% / 1.36%
+bank power, typical                     39.71 mW                     39.55 mW
+top power, typical                      439.7 mW                     438.0 mW
+placed cells, top and eight banks       60,371 + 8 x 27,654          61,251 + 8 x 27,625
+of them spares                          none                         1,045 + 8 x 320
+hold buffers, bank and top              816 and 7,971                484 and 7,864
+bank routed utilization                 68.4%                        68.5%
+top DRC markers judged, LVS             0, pass                      0, pass
+top mutants, control mutants            90%, 85%                     90%, 85%
+top line coverage                       98.6%                        98.6%
+======================================  ===========================  ===========================
+
+CI (``.ci/run``) from a fresh clone of the same commit with an empty HOME passed 26 of 26 steps in
+26 minutes 44 seconds; ``spare-check-test``, ``annotation-test``, ``spare-check-wdb_bank`` and
+``spare-check-wdb_top`` are the new steps, each taking a second or two. ``make handoff`` on the
+working build, whose layouts equal clean_12's, wrote 35 views, the two spare lists among them.
