@@ -436,3 +436,30 @@ CI (``.ci/run``) from a fresh clone of the same commit with an empty HOME passed
 26 minutes 44 seconds; ``spare-check-test``, ``annotation-test``, ``spare-check-wdb_bank`` and
 ``spare-check-wdb_top`` are the new steps, each taking a second or two. ``make handoff`` on the
 working build, whose layouts equal clean_12's, wrote 35 views, the two spare lists among them.
+
+Clean run of the release commit (clean_13)
+------------------------------------------
+
+The same command in a fresh clone of the release commit ``bd184ac`` (tag ``v1.4``), with the lock
+folder beside it, took 51 minutes 11 seconds beside the CI run below. Its bank and top DEFs and
+GDS files are byte-identical to those of clean_12, and the figures it recorded equal clean_12's
+line for line (``runs/signoff.csv`` is unchanged in the clone). The own checks passed 17 of 17.
+
+::
+
+  PASS wdb_bank-gds (66 s)
+  PASS wdb_bank-views (6 s)
+  PASS wdb_top-gds (386 s)
+  PASS wdb_top-views (13 s)
+  PASS signoff-whole-wdb_bank (362 s)
+  PASS signoff-whole-wdb_top (2177 s)
+  PASS rules-final-wdb_bank (1 s)
+  PASS rules-final-wdb_top (1 s)
+  PASS own-checks (58 s)
+  ci: 9 passed, 0 failed
+
+  SIGNOFF PASS wdb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS wdb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+CI (``.ci/run``) from a fresh clone of the same commit with an empty HOME passed 27 of 27 steps in
+23 minutes 12 seconds, beside clean_13; ``base-layers-test`` is the step added since clean_12's CI.
