@@ -3,6 +3,9 @@
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := wdb_bank wdb_top
+# The top is handed off as changed in metal for the counter freeze, the bank as built.
+wdb_bank_HANDOFF_SOURCE := $(BUILD)/wdb_bank
+wdb_top_HANDOFF_SOURCE := $(BUILD)/wdb_top_freeze
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_SPEF_CORNERS := ss ff
 handoff_corner_upper_ss := SLOW
@@ -30,15 +33,15 @@ handoff_sdc = $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc
 HANDOFF_RECORD = $(PYTHON_EXE) scripts/manifest.py record --records $(HANDOFF)/records
 
 # Session settings of a level at one corner: its database and SPEF, and that corner's macro models.
-handoff_run = $($(1)_RUN) FLOW_CORNERS=$(view_corner_$(2)) FLOW_INPUT=$(BUILD)/$(1)/final.odb \
-  FLOW_SPEF=$(BUILD)/$(1)/final.spef FLOW_MACRO_LIBS='$(call $(1)_HANDOFF_MACRO_LIBS,$(2))' \
+handoff_run = $($(1)_RUN) FLOW_CORNERS=$(view_corner_$(2)) FLOW_INPUT=$($(1)_HANDOFF_SOURCE)/final.odb \
+  FLOW_SPEF=$($(1)_HANDOFF_SOURCE)/final.spef FLOW_MACRO_LIBS='$(call $(1)_HANDOFF_MACRO_LIBS,$(2))' \
   FLOW_MACRO_LIBS_$(handoff_corner_upper_$(2))='$(call $(1)_HANDOFF_MACRO_LIBS,$(2))' \
   HANDOFF_WORK=$(HANDOFF)/$(1)/work
 
 # SDC of one mode at one corner ($(1) level, $(2) mode, $(3) corner), and its check in a fresh session
 define handoff_sdc_rules
-$(HANDOFF)/$(1)/stamps/sdc_$(2)_$(3): $(BUILD)/$(1)/final.odb $(call $(1)_HANDOFF_MACRO_LIBS,$(3)) FORCE
-	@STAMP_SETTINGS='$(2) $(3)' flow/stamp.sh $$@ $(BUILD)/$(1)/stamps/final \
+$(HANDOFF)/$(1)/stamps/sdc_$(2)_$(3): $($(1)_HANDOFF_SOURCE)/final.odb $(call $(1)_HANDOFF_MACRO_LIBS,$(3)) FORCE
+	@STAMP_SETTINGS='$(2) $(3)' flow/stamp.sh $$@ $($(1)_HANDOFF_SOURCE)/stamps/final \
 	  flow/handoff_sdc.tcl flow/corners.tcl $$($(1)_HANDOFF_SDC_$(2)) $$($(1)_SDC_SOURCES) $(call $(1)_HANDOFF_MACRO_LIBS,$(3))
 
 $(call handoff_sdc,$(1),$(2),$(3)): $(HANDOFF)/$(1)/stamps/sdc_$(2)_$(3)
@@ -73,21 +76,21 @@ endef
 
 # layout, abstract, netlist and SPEF of a level
 define handoff_level_rules
-$(HANDOFF)/$(1)/stamps/gds: $(BUILD)/$(1)/final.gds $(foreach block,$($(1)_HANDOFF_BLOCKS),$(HANDOFF)/$(block)/$(block).gds) FORCE
-	@mkdir -p $$(@D) && flow/stamp.sh $$@ $(BUILD)/$(1)/stamps/final flow/gds.py flow/handoff_gds.py \
+$(HANDOFF)/$(1)/stamps/gds: $($(1)_HANDOFF_SOURCE)/final.gds $(foreach block,$($(1)_HANDOFF_BLOCKS),$(HANDOFF)/$(block)/$(block).gds) FORCE
+	@mkdir -p $$(@D) && flow/stamp.sh $$@ $($(1)_HANDOFF_SOURCE)/stamps/final flow/gds.py flow/handoff_gds.py \
 	  $(foreach block,$($(1)_HANDOFF_BLOCKS),$(HANDOFF)/$(block)/stamps/gds)
 
 $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/stamps/gds
 	@mkdir -p $(HANDOFF)/$(1)/logs
-	HANDOFF_SOURCE=$(BUILD)/$(1)/final.gds HANDOFF_OUTPUT=$$@.part HANDOFF_TOP=$$($(1)_TOP) \
+	HANDOFF_SOURCE=$($(1)_HANDOFF_SOURCE)/final.gds HANDOFF_OUTPUT=$$@.part HANDOFF_TOP=$$($(1)_TOP) \
 	  HANDOFF_BLOCKS='$(foreach block,$($(1)_HANDOFF_BLOCKS),$(block)=$(HANDOFF)/$(block)/$(block).gds)' \
 	  $$(PYTHON_EXE) flow/handoff_gds.py > $(HANDOFF)/$(1)/logs/gds.log 2>&1 || { cat $(HANDOFF)/$(1)/logs/gds.log; exit 1; }
 	@cat $(HANDOFF)/$(1)/logs/gds.log
 	mv $$@.part $$@
 	$$(HANDOFF_RECORD) --file $$@ --stage handoff-gds --level $(1)
 
-$(HANDOFF)/$(1)/stamps/lef: $(BUILD)/$(1)/final.odb $$(FLOW_RULES) FORCE
-	@mkdir -p $$(@D) && flow/stamp.sh $$@ $(BUILD)/$(1)/stamps/final flow/handoff_views.tcl $$(FLOW_RULES)
+$(HANDOFF)/$(1)/stamps/lef: $($(1)_HANDOFF_SOURCE)/final.odb $$(FLOW_RULES) FORCE
+	@mkdir -p $$(@D) && flow/stamp.sh $$@ $($(1)_HANDOFF_SOURCE)/stamps/final flow/handoff_views.tcl $$(FLOW_RULES)
 
 $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/stamps/lef
 	@mkdir -p $(HANDOFF)/$(1)/work $(HANDOFF)/$(1)/logs
@@ -96,36 +99,36 @@ $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/stamps/lef
 	@grep '^handoff:' $(HANDOFF)/$(1)/logs/lef.log
 	$$(HANDOFF_RECORD) --file $$@ --stage handoff-lef --level $(1)
 
-$(HANDOFF)/$(1)/stamps/chains: $(BUILD)/$(1)/final.odb FORCE
-	@mkdir -p $$(@D) && flow/stamp.sh $$@ $(BUILD)/$(1)/stamps/final flow/handoff_chains.tcl scripts/scan_trace.tcl
+$(HANDOFF)/$(1)/stamps/chains: $($(1)_HANDOFF_SOURCE)/final.odb FORCE
+	@mkdir -p $$(@D) && flow/stamp.sh $$@ $($(1)_HANDOFF_SOURCE)/stamps/final flow/handoff_chains.tcl scripts/scan_trace.tcl
 
 $(HANDOFF)/$(1)/$(1)_chains.txt: $(HANDOFF)/$(1)/stamps/chains
 	@mkdir -p $(HANDOFF)/$(1)/logs
-	FLOW_INPUT=$(BUILD)/$(1)/final.odb FLOW_TOP=$$($(1)_TOP) FLOW_OUTPUT=$$@ \
+	FLOW_INPUT=$($(1)_HANDOFF_SOURCE)/final.odb FLOW_TOP=$$($(1)_TOP) FLOW_OUTPUT=$$@ \
 	  $$(PNR) -log $(HANDOFF)/$(1)/logs/chains.log flow/handoff_chains.tcl > /dev/null
 	$$(HANDOFF_RECORD) --file $$@ --stage handoff-chains --level $(1) --mode shift
 
-$(HANDOFF)/$(1)/stamps/spares: $(BUILD)/$(1)/final.odb FORCE
-	@mkdir -p $$(@D) && flow/stamp.sh $$@ $(BUILD)/$(1)/stamps/final flow/handoff_spares.tcl
+$(HANDOFF)/$(1)/stamps/spares: $($(1)_HANDOFF_SOURCE)/final.odb FORCE
+	@mkdir -p $$(@D) && flow/stamp.sh $$@ $($(1)_HANDOFF_SOURCE)/stamps/final flow/handoff_spares.tcl
 
 $(HANDOFF)/$(1)/$(1)_spares.csv: $(HANDOFF)/$(1)/stamps/spares
 	@mkdir -p $(HANDOFF)/$(1)/logs
-	FLOW_INPUT=$(BUILD)/$(1)/final.odb FLOW_OUTPUT=$$@ \
+	FLOW_INPUT=$($(1)_HANDOFF_SOURCE)/final.odb FLOW_OUTPUT=$$@ \
 	  $$(PNR) -log $(HANDOFF)/$(1)/logs/spares.log flow/handoff_spares.tcl > /dev/null
 	@grep '^handoff:' $(HANDOFF)/$(1)/logs/spares.log
 	$$(HANDOFF_RECORD) --file $$@ --stage handoff-spares --level $(1)
 
-$(HANDOFF)/$(1)/stamps/final: $(BUILD)/$(1)/final.odb FORCE
-	@mkdir -p $$(@D) && flow/stamp.sh $$@ $(BUILD)/$(1)/stamps/final
+$(HANDOFF)/$(1)/stamps/final: $($(1)_HANDOFF_SOURCE)/final.odb FORCE
+	@mkdir -p $$(@D) && flow/stamp.sh $$@ $($(1)_HANDOFF_SOURCE)/stamps/final
 
 # The netlist holds the stitched scan chains. The kit has one set of extraction rules, so the
 # SPEF of the slow corner (max RC) and of the fast one (min RC) are the same extraction.
 $(HANDOFF)/$(1)/$(1).v: $(HANDOFF)/$(1)/stamps/final
-	cp $(BUILD)/$(1)/final.v $$@
+	cp $($(1)_HANDOFF_SOURCE)/final.v $$@
 	$$(HANDOFF_RECORD) --file $$@ --stage handoff-netlist --level $(1)
 
 $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/$(1)/stamps/final
-	cp $(BUILD)/$(1)/final.spef $$@
+	cp $($(1)_HANDOFF_SOURCE)/final.spef $$@
 	$$(HANDOFF_RECORD) --file $$@ --stage handoff-spef --level $(1) --corner $$*
 
 $(foreach mode,$($(1)_HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
