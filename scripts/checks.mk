@@ -2,14 +2,18 @@
 
 SIGNOFF ?= signoff
 LEVELS := wdb_bank wdb_top
+# The top that is signed off and checked: release 1.4's top changed in metal for the counter freeze
+# (flow/freeze.mk). Its base, the top that the flow builds, is shown equal to release 1.4 by digest.
+SIGNED_TOP := wdb_top_freeze
+SIGNED_LEVELS := wdb_bank $(SIGNED_TOP)
 
 .PHONY: lock
 lock:
 	$(SIGNOFF) lock
 
 # RTL-level sign-off subset of one level: lock, design description, bench and mutants
-.PHONY: $(addprefix signoff-rtl-,$(LEVELS))
-$(addprefix signoff-rtl-,$(LEVELS)): signoff-rtl-%:
+.PHONY: $(addprefix signoff-rtl-,$(LEVELS) $(SIGNED_TOP))
+$(addprefix signoff-rtl-,$(LEVELS) $(SIGNED_TOP)): signoff-rtl-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_RTL_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rtl_$*
 
 SIGNOFF_RTL_CHECKS ?= lock,design,bench,coverage,mutants
@@ -23,13 +27,13 @@ $(addprefix signoff-early-,$(LEVELS)): signoff-early-%: $(BUILD)/%/5_place.odb
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_$*
 
 # placement, macros, grid, routing and slack of a routed level, against the pending list
-.PHONY: $(addprefix signoff-layout-,$(LEVELS))
-$(addprefix signoff-layout-,$(LEVELS)): signoff-layout-%: $(BUILD)/%/final.gds
+.PHONY: $(addprefix signoff-layout-,$(LEVELS) $(SIGNED_TOP))
+$(addprefix signoff-layout-,$(LEVELS) $(SIGNED_TOP)): signoff-layout-%: $(BUILD)/%/final.gds
 	$(SIGNOFF) run signoff/$*.toml --only placement,macros,grid,routing,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/layout_$*
 
 # own checks of a routed level against their rows in signoff/pending (keys LEVEL_rules)
-.PHONY: $(addprefix rules-final-,$(LEVELS))
-$(addprefix rules-final-,$(LEVELS)): rules-final-%:
+.PHONY: $(addprefix rules-final-,$(LEVELS) $(SIGNED_TOP))
+$(addprefix rules-final-,$(LEVELS) $(SIGNED_TOP)): rules-final-%:
 	scripts/pending_gate.sh $*_rules $(MAKE) --no-print-directory $*-final-rules
 
 # The gate must fail on a check that fails unlisted and on a listed check that passes.
@@ -44,11 +48,12 @@ pending-gate-test:
 
 # Three lanes side by side: the RTL items, the flow of both levels with the top's layout items
 # (the longest chain), and the checks of each level once its flow has finished.
-CI_STEPS := lock signoff-rtl-wdb_top signoff-rtl-wdb_bank rules-test slvt-test pending-gate-test hold-classes-test \
-  memory-clocks-test spare-check-test annotation-test base-layers-test '|' wdb_bank-gds wdb_bank-views wdb_top-gds signoff-layout-wdb_top \
+CI_STEPS := lock signoff-rtl-wdb_top signoff-rtl-wdb_bank signoff-rtl-freeze rules-test slvt-test pending-gate-test \
+  hold-classes-test memory-clocks-test spare-check-test annotation-test base-layers-test \
+  '|' wdb_bank-gds wdb_bank-views wdb_top-gds base-digests freeze-gds signoff-layout-$(SIGNED_TOP) \
   '|' @wdb_bank-views floorplan-test rules-final-wdb_bank spare-check-wdb_bank equivalence-wdb_bank signoff-early-wdb_bank \
-  signoff-layout-wdb_bank @wdb_top-gds rules-final-wdb_top spare-check-wdb_top equivalence-wdb_top signoff-early-wdb_top \
-  floorplan-check slvt-share
+  signoff-layout-wdb_bank @wdb_top-gds equivalence-wdb_top signoff-early-wdb_top floorplan-check slvt-share \
+  @freeze-gds rules-final-$(SIGNED_TOP) spare-check-$(SIGNED_TOP)
 
 .PHONY: ci
 ci:
@@ -123,7 +128,7 @@ slvt-test:
 # out the fill and tap cells.
 SCAN_DIR := $(BUILD)/checks/scan
 SCAN_BANK_NETLIST ?= $(BUILD)/signoff/wdb_bank/layout/final.v
-SCAN_TOP_NETLIST ?= $(BUILD)/signoff/wdb_top/layout/final.v
+SCAN_TOP_NETLIST ?= $(BUILD)/signoff/$(SIGNED_TOP)/layout/final.v
 SCAN_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS) $(SRAM_LEF)
 KIT_MODELS := $(wildcard $(FLOW_PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v) $(FLOW_PLATFORM)/verilog/stdcell/empty.v
 
@@ -259,7 +264,7 @@ return-rule-test return-probe-test: return-%-test:
 # out by make, since the Liberty files of each are found by make's wildcard.
 FLAT_DIR := $(BUILD)/checks/flat
 FLAT_BANK_RUN ?= $(BUILD)/signoff/wdb_bank
-FLAT_TOP_RUN ?= $(BUILD)/signoff/wdb_top
+FLAT_TOP_RUN ?= $(BUILD)/signoff/$(SIGNED_TOP)
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
 FLAT_PORTS := host_* link_*
@@ -307,8 +312,8 @@ scan_enable = SCAN_ENABLE_LIBS='$(FLOW_LIBS) $(SRAM_LIB)' SCAN_ENABLE_LABEL=$(1)
   SCAN_ENABLE_DB=$(3) SCAN_ENABLE_SPEF=$(4) $(5) SCAN_ENABLE_REPORT=$(SCAN_ENABLE_DIR)/$(1).txt \
   $(PNR) -log $(SCAN_ENABLE_DIR)/$(1).log scripts/scan_enable.tcl > /dev/null
 scan_enable_bank = $(call scan_enable,$(1),$(2),$(3),$(4),SCAN_ENABLE_NETLISTS= SCAN_ENABLE_TOP= SCAN_ENABLE_BLOCK=)
-scan_enable_top = $(call scan_enable,wdb_top,constraints/wdb_top.shift.sdc,,$(BUILD)/wdb_top/final.spef, \
-  SCAN_ENABLE_NETLISTS='$(BUILD)/wdb_bank/final.v $(BUILD)/wdb_top/final.v' SCAN_ENABLE_TOP=wdb_top \
+scan_enable_top = $(call scan_enable,wdb_top,constraints/wdb_top.shift.sdc,,$(BUILD)/$(SIGNED_TOP)/final.spef, \
+  SCAN_ENABLE_NETLISTS='$(BUILD)/wdb_bank/final.v $(BUILD)/$(SIGNED_TOP)/final.v' SCAN_ENABLE_TOP=wdb_top \
   SCAN_ENABLE_BLOCK=wdb_bank SCAN_ENABLE_BLOCK_SPEF=$(BUILD)/wdb_bank/final.spef)
 
 .PHONY: scan-enable scan-enable-test
@@ -387,6 +392,7 @@ annotation-test:
 MEMORY_CLOCKS_DIR := $(BUILD)/checks/memory_clocks
 MEMORY_CLOCKS_wdb_bank := --clock wclk=clk --clock rclk=clk
 MEMORY_CLOCKS_wdb_top := --clock wclk=clk --clock rclk=lclk
+MEMORY_CLOCKS_wdb_top_freeze := $(MEMORY_CLOCKS_wdb_top)
 
 # $(1) level, $(2) activity file, $(3) netlist, $(4) label and report name
 memory_clocks = scripts/memory_clocks.py --label $(4) $(MEMORY_CLOCKS_$(1)) --activity $(2) --netlist $(3) \
@@ -396,7 +402,7 @@ memory_clocks = scripts/memory_clocks.py --label $(4) $(MEMORY_CLOCKS_$(1)) --ac
 memory-clocks:
 	@mkdir -p $(MEMORY_CLOCKS_DIR)
 	@failed=0; \
-	$(foreach level,$(LEVELS), \
+	$(foreach level,$(SIGNED_LEVELS), \
 	  $(call memory_clocks,$(level),$(BUILD)/signoff/$(level)/activity/activity.tcl,$(BUILD)/$(level)/final.v,$(level)) \
 	  || failed=1;) \
 	exit $$failed
@@ -451,13 +457,18 @@ SPARE_RECORD_wdb_top ?= $(BUILD)/wdb_top/2_spares.tsv
 spare_check = FLOW_INPUT=$(1) FLOW_MACRO_LEFS='$(2)' SPARE_GROUP='$(3)' SPARE_REACH=$(4) SPARE_RECORD=$(5) \
   $(7) CHECK_REPORT=$(BUILD)/checks/$(6).txt $(PNR) -log $(BUILD)/checks/$(6).log scripts/spare_check.tcl > /dev/null
 
-.PHONY: spare-check $(addprefix spare-check-,$(LEVELS))
-spare-check: $(addprefix spare-check-,$(LEVELS))
-$(addprefix spare-check-,$(LEVELS)): spare-check-%:
+# The changed top is judged against the base's record, with the spares that the change used.
+SPARE_DEF_wdb_top_freeze ?= $(BUILD)/wdb_top_freeze/final.def
+SPARE_RECORD_wdb_top_freeze ?= $(BUILD)/wdb_top/2_spares.tsv
+SPARE_EXTRA_wdb_top_freeze := SPARE_USED=$(BUILD)/wdb_top_freeze/1_change.tsv
+
+.PHONY: spare-check $(addprefix spare-check-,$(LEVELS) wdb_top_freeze)
+spare-check: $(addprefix spare-check-,$(SIGNED_LEVELS))
+$(addprefix spare-check-,$(LEVELS) wdb_top_freeze): spare-check-%:
 	@mkdir -p $(BUILD)/checks
 	@rm -f $(BUILD)/checks/spares_$*.txt
 	@status=0; \
-	$(call spare_check,$(SPARE_DEF_$*),$($*_MACRO_LEFS),$($*_SPARE_GROUP),$($*_SPARE_REACH),$(SPARE_RECORD_$*),spares_$*) \
+	$(call spare_check,$(SPARE_DEF_$*),$($*_MACRO_LEFS),$($*_SPARE_GROUP),$($*_SPARE_REACH),$(SPARE_RECORD_$*),spares_$*,$(SPARE_EXTRA_$*)) \
 	  || status=1; \
 	sed -n 's/^figure:/spare-check $*:/p' $(BUILD)/checks/spares_$*.txt; \
 	[ $$status -eq 0 ] || { grep -m 20 '^exception: ' $(BUILD)/checks/spares_$*.txt; exit 1; }
@@ -569,15 +580,15 @@ own-checks:
 
 # Whole sign-off: every level rebuilt to GDS and views, the command at the bank and then at the
 # top, and the project's own checks. Runs outside CI.
-.PHONY: signoff $(addprefix signoff-whole-,$(LEVELS))
+.PHONY: signoff $(addprefix signoff-whole-,$(SIGNED_LEVELS))
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, as for a release.
 SIGNOFF_RECORD ?=
 
-$(addprefix signoff-whole-,$(LEVELS)): signoff-whole-%: $(BUILD)/%/final.gds
+$(addprefix signoff-whole-,$(SIGNED_LEVELS)): signoff-whole-%: $(BUILD)/%/final.gds
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
-SIGNOFF_STEPS := wdb_bank-gds wdb_bank-views wdb_top-gds wdb_top-views signoff-whole-wdb_bank signoff-whole-wdb_top \
-  rules-final-wdb_bank rules-final-wdb_top own-checks
+SIGNOFF_STEPS := wdb_bank-gds wdb_bank-views wdb_top-gds base-digests freeze-gds freeze-wires \
+  signoff-whole-wdb_bank signoff-whole-$(SIGNED_TOP) rules-final-wdb_bank rules-final-$(SIGNED_TOP) base-layers-freeze own-checks
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)

@@ -88,6 +88,27 @@ foreach {master count} $spec {
   dict incr wanted $master $count
 }
 
+# spares that a metal-only change has used, from its record: instance, role and pin=net list
+set used {}
+set used_file [setting SPARE_USED none]
+if {$used_file ne "none"} {
+  if {[catch {open $used_file} channel]} {
+    unreadable "cannot read the change record $used_file"
+  }
+  foreach line [split [read -nonewline $channel] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "spare"} continue
+    if {[llength $fields] != 3 || [llength [lindex $fields 2]] != 5} {
+      unreadable "the change record's row '$line' is not understood"
+    }
+    dict set used [lindex $fields 1] [list [lindex $fields 2 0] [split [lindex $fields 2 4] ,]]
+  }
+  close $channel
+  if {![dict size $used]} {
+    unreadable "the change record $used_file lists no spare"
+  }
+}
+
 # instances
 # One pass over the layout sorts every instance into spares, cells that count for the share and
 # cells that must be within reach of a group.
@@ -128,6 +149,7 @@ foreach group [lsort -dictionary [dict keys $spares]] {
   set box {}
   foreach inst [dict get $spares $group] {
     dict incr held [[$inst getMaster] getName]
+    if {[dict exists $used [$inst getName]]} continue
     if {![$inst isPlaced]} {
       exception group "[$inst getName] is not placed"
       continue
@@ -193,9 +215,24 @@ proc function_pin {net iterm} {
 set input_pins 0
 set output_pins 0
 set tie_nets {}
+set used_found 0
 foreach group $group_names {
   foreach inst [dict get $spares $group] {
     set tie [is_tie $inst]
+    if {[dict exists $used [$inst getName]]} {
+      lassign [dict get $used [$inst getName]] role wanted_pins
+      set pins {}
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+        lappend pins "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
+      }
+      figure "used: [$inst getName] [[$inst getMaster] getName] as $role, [join [lsort $pins] {, }]"
+      if {[lsort $pins] ne [lsort $wanted_pins]} {
+        exception used "[$inst getName] is on [join [lsort $pins] ,], the change record lists [join [lsort $wanted_pins] ,]"
+      }
+      incr used_found
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -254,6 +291,12 @@ foreach group $group_names {
 }
 if {$spare_count} {
   figure "nets: $input_pins spare inputs on [dict size $tie_nets] tie nets, $output_pins outputs checked"
+}
+if {[dict size $used]} {
+  figure "used: $used_found spares used as $used_file lists, [expr {$spare_count - $used_found}] unused"
+  if {$used_found != [dict size $used]} {
+    exception used "[expr {[dict size $used] - $used_found}] spares of the change record are not in the layout"
+  }
 }
 
 # record
@@ -343,15 +386,6 @@ set bin [expr {max(1, int($limit))}]
 set die [$block getDieArea]
 set columns [expr {[$die xMax] / $bin + 1}]
 set grid_rows [expr {[$die yMax] / $bin + 1}]
-array set binned {}
-dict for {group box} $boxes {
-  lassign $box x0 y0 x1 y1
-  for {set column [expr {max(0, $x0 / $bin)}]} {$column <= min($columns - 1, $x1 / $bin)} {incr column} {
-    for {set line [expr {max(0, $y0 / $bin)}]} {$line <= min($grid_rows - 1, $y1 / $bin)} {incr line} {
-      lappend binned($column,$line) $group
-    }
-  }
-}
 
 proc ring {column line radius} {
   if {!$radius} {
@@ -367,11 +401,23 @@ proc ring {column line radius} {
   return $bins
 }
 
-set worst -1
-set worst_inst ""
-set worst_group ""
-set beyond {}
-if {[dict size $boxes]} {
+# The worst distance from a cell of $reached to the nearest box, the cell and its box, and the
+# cells beyond the limit with their distances.
+proc reach_of {boxes} {
+  global bin columns grid_rows reached limit
+  array set binned {}
+  dict for {group box} $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set column [expr {max(0, $x0 / $bin)}]} {$column <= min($columns - 1, $x1 / $bin)} {incr column} {
+      for {set line [expr {max(0, $y0 / $bin)}]} {$line <= min($grid_rows - 1, $y1 / $bin)} {incr line} {
+        lappend binned($column,$line) $group
+      }
+    }
+  }
+  set worst -1
+  set worst_inst ""
+  set worst_group ""
+  set beyond {}
   set radius_max [expr {max($columns, $grid_rows)}]
   foreach inst $reached {
     set cell [$inst getBBox]
@@ -403,12 +449,16 @@ if {[dict size $boxes]} {
       lappend beyond [list $best [$inst getName] $nearest]
     }
   }
+  list $worst $worst_inst $worst_group $beyond
 }
+
+set beyond {}
 if {![dict size $boxes]} {
   figure "reach: no placed group, so no distance"
-} elseif {$worst < 0} {
+} elseif {![llength $reached]} {
   figure "reach: no flop or logic gate outside the spares"
 } else {
+  lassign [reach_of $boxes] worst worst_inst worst_group beyond
   figure [format "reach: worst %.3f um from %s to %s, %d of %d cells beyond %s um" [expr {$worst / $dbu}] \
     $worst_inst $worst_group [llength $beyond] [llength $reached] $reach]
 }
@@ -421,11 +471,43 @@ if {[llength $beyond] > $shown} {
   exception reach "[expr {[llength $beyond] - $shown}] more cells beyond $reach um"
 }
 
+# After a change, the reach of each master that it used, to the unused spares of that master. A
+# shortfall is recorded, not judged: the groups were sized for the first change.
+if {[dict size $used] && [llength $reached]} {
+  set used_masters [lsort -unique [lmap name [dict keys $used] {[[$block findInst $name] getMaster] getName}]]
+  foreach master $used_masters {
+    set kind_boxes {}
+    foreach group $group_names {
+      foreach inst [dict get $spares $group] {
+        if {[dict exists $used [$inst getName]] || [[$inst getMaster] getName] ne $master || ![$inst isPlaced]} continue
+        set cell [$inst getBBox]
+        dict set kind_boxes [$inst getName] [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+      }
+    }
+    if {![dict size $kind_boxes]} {
+      figure "reach of unused $master: none left"
+      continue
+    }
+    lassign [reach_of $kind_boxes] worst worst_inst worst_group kind_beyond
+    figure [format "reach of unused %s: %d left, worst %.3f um from %s to %s, %d cells beyond %s um" $master \
+      [dict size $kind_boxes] [expr {$worst / $dbu}] $worst_inst $worst_group [llength $kind_beyond] $reach]
+    foreach item [lrange [lsort -real -decreasing -index 0 $kind_beyond] 0 4] {
+      lassign $item distance name nearest
+      figure [format "short of unused %s: %s is %.3f um from %s" $master $name [expr {$distance / $dbu}] $nearest]
+    }
+  }
+}
+
 # share
 set others [expr {$placed_cells - $spare_count}]
 set share [expr {$placed_cells ? 100.0 * $spare_count / $placed_cells : 0.0}]
 figure [format "share: %d spares of %d placed cells (%d others), %.2f%%, wanted %s%% to %s%%" \
   $spare_count $placed_cells $others $share $share_min $share_max]
+if {[dict size $used]} {
+  set unused [expr {$spare_count - [dict size $used]}]
+  figure [format "share of unused spares: %d of %d placed cells, %.2f%%" $unused $placed_cells \
+    [expr {$placed_cells ? 100.0 * $unused / $placed_cells : 0.0}]]
+}
 if {$share < $share_min || $share > $share_max} {
   exception share [format "%.2f%% spares, outside %s%% to %s%%" $share $share_min $share_max]
 }
