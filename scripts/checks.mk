@@ -487,7 +487,8 @@ spare-power:
 # and three groups of six. A level's reach and share don't suit it, so the test sets its own:
 # every cell lies within 20 um of a group while all three stand, and the spares are 23% of the
 # placed cells. The good case must pass, and each bad case, a DEF that is not there among them,
-# must fail with exactly the kinds of exception listed.
+# must fail with exactly the kinds of exception listed. The joined spare passes when a change record
+# lists it with its nets (spare_used.tsv), and fails as used when the record gives other nets.
 SPARE_TEST_GROUP := SDFHx1_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 INVx1_ASAP7_75t_L 2 TIELOx1_ASAP7_75t_L 1 \
   TIEHIx1_ASAP7_75t_L 1
 SPARE_TEST_SHARE := SPARE_SHARE_MIN=10 SPARE_SHARE_MAX=40
@@ -513,7 +514,15 @@ spare-check-test:
 	    grep -m 1 "^exception: $$kind " $(BUILD)/checks/spare_$$case.txt | sed "s/^/spare-check-test $$case: /"; \
 	  done; \
 	done
-	@echo "spare-check-test: the good case passed and every bad case failed for its own reason"
+	@$(call spare_check,tests/cases/spare_joined.def,,$(SPARE_TEST_GROUP),20,tests/cases/spare_record.tsv,spare_used,$(SPARE_TEST_SHARE) SPARE_USED=tests/cases/spare_used.tsv) || \
+	  { echo "spare-check-test: the check failed a spare that the change record lists"; cat $(BUILD)/checks/spare_used.txt; exit 1; }
+	@grep '^figure: used: ' $(BUILD)/checks/spare_used.txt | sed 's/^figure:/spare-check-test used:/'
+	@if $(call spare_check,tests/cases/spare_joined.def,,$(SPARE_TEST_GROUP),20,tests/cases/spare_record.tsv,spare_used_wrong,$(SPARE_TEST_SHARE) SPARE_USED=tests/cases/spare_used_wrong.tsv); then \
+	  echo "spare-check-test: the check passed a used spare on other nets than its record lists"; exit 1; fi
+	@[ "$$(sed -n 's/^exception: \([a-z_]*\) .*/\1/p' $(BUILD)/checks/spare_used_wrong.txt | sort -u | paste -sd,)" = used ] || \
+	  { echo "spare-check-test: spare_used_wrong failed for another reason"; cat $(BUILD)/checks/spare_used_wrong.txt; exit 1; }
+	@grep -m 1 '^exception: used ' $(BUILD)/checks/spare_used_wrong.txt | sed 's/^/spare-check-test used_wrong: /'
+	@echo "spare-check-test: the good case and the listed use passed, and every bad case failed for its own reason"
 
 # base layers
 # A metal-only change must leave every layer below M1 as released. RELEASED and CHANGED name the
