@@ -53,8 +53,8 @@ $(FREEZE_OUT)/final.gds: $(FREEZE_OUT)/final.def $(WDB_BANK_GDS) flow/gds.py
 freeze-final: $(FREEZE_OUT)/final.odb $(FREEZE_OUT)/final_func.txt
 freeze-gds: $(FREEZE_OUT)/final.gds
 
-# synthesis of the patched copy, as the top's: the netlist that sign-off compares the change with
-FREEZE_SRC := $(BUILD)/freeze/src
+# synthesis of the patched copy (eco/eco.mk), as the top's: the netlist that sign-off compares the
+# change with
 wdb_top_freeze_TOP := wdb_top
 wdb_top_freeze_RTL := $(patsubst rtl/%,$(FREEZE_SRC)/rtl/%,$(wdb_top_RTL))
 wdb_top_freeze_SDC := $(wdb_top_SDC)
@@ -63,7 +63,7 @@ wdb_top_freeze_BLACKBOX_LIBS := $(wdb_top_BLACKBOX_LIBS)
 wdb_top_freeze_KEEP := $(wdb_top_KEEP)
 wdb_top_freeze_RESETS := $(wdb_top_RESETS)
 
-$(FREEZE_OUT)/stamps/synth: $(WDB_BANK_LIB) $(WDB_BANK_LEF) FORCE
+$(FREEZE_OUT)/stamps/synth: $(FREEZE_STAMP) $(WDB_BANK_LIB) $(WDB_BANK_LEF) FORCE
 	@STAMP_SETTINGS='$(wdb_top_freeze_TOP) $(wdb_top_freeze_BLACKBOXES) $(wdb_top_freeze_KEEP) $(wdb_top_freeze_RESETS) $(SYNTH_LIBS) $(SYNTH_DONT_USE)' \
 	  flow/stamp.sh $@ $(wdb_top_freeze_RTL) $(wdb_top_freeze_SDC) $(wdb_top_freeze_BLACKBOX_LIBS) tools/synth.tcl
 
@@ -105,7 +105,15 @@ freeze-final: $(FREEZE_OUT)/final_paths_change.txt
 
 # The changed top's sign-off reads the patched copy's synthesis; CI runs the copy's lock, design
 # and bench checks.
-signoff-whole-wdb_top_freeze signoff-layout-wdb_top_freeze: $(FREEZE_OUT)/1_synth.v
+signoff-whole-wdb_top_freeze signoff-layout-wdb_top_freeze: $(FREEZE_OUT)/1_synth.v $(FREEZE_STAMP)
+signoff-rtl-wdb_top_freeze: $(FREEZE_STAMP)
 .PHONY: signoff-rtl-freeze
 signoff-rtl-freeze:
 	$(MAKE) --no-print-directory signoff-rtl-wdb_top_freeze SIGNOFF_RTL_CHECKS=lock,design,bench
+
+# the change drawn: used spares named, touched nets' wires, over the changed top
+$(FREEZE_OUT)/change.png: $(FREEZE_OUT)/final.def flow/freeze_picture.py flow/spares_picture.py
+	PICTURE_DEF=$< PICTURE_LEFS='$(FLOW_CELL_LEFS) $(wdb_top_MACRO_LEFS)' PICTURE_RECORD=$(FREEZE_OUT)/1_change.tsv \
+	  PICTURE_OUTPUT=$@ PICTURE_WIDTH=2000 PYTHONPATH=flow \
+	  $(PYTHON_EXE) flow/freeze_picture.py > $(FREEZE_OUT)/change_picture.log 2>&1 || { cat $(FREEZE_OUT)/change_picture.log; exit 1; }
+freeze-gds: $(FREEZE_OUT)/change.png

@@ -8,6 +8,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set record_path $::env(FREEZE_RECORD)
+set change_top_level [[[ord::get_db_tech] findLayer [lindex [split $::env(FREEZE_LAYERS) -] 1]] getRoutingLevel]
 
 proc um {dbu} {
   ord::dbu_to_microns $dbu
@@ -57,6 +58,82 @@ proc logic_driver {net} {
     set inst [driver_inst [pin_net $inst A]]
   }
   return $inst
+}
+
+# the highest routing level that a net's wire reaches, 0 for no wire
+proc wire_level {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set level 0
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set layer [expr {$via ne "NULL" ? [$via getTopLayer] : [[$shape getVia] getTopLayer]}]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    set level [expr {max($level, [$layer getRoutingLevel])}]
+  }
+  return $level
+}
+
+# A net may be routed again only if its wire stays on the change's layers.
+proc on_change_layers {net} {
+  expr {[wire_level $net] <= $::change_top_level}
+}
+
+# the net and every net that buffers drive from it, at any depth
+proc buffered_copies {net} {
+  set copies [list $net]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending next]
+    foreach term [$next getITerms] {
+      if {![$term isInputSignal] || ![is_buffer [$term getInst]]} continue
+      set output [pin_net [$term getInst] Y]
+      if {$output ni $copies} {
+        lappend copies $output
+        lappend pending $output
+      }
+    }
+  }
+  return $copies
+}
+
+# the distance from a point to the nearest cell on a net
+proc net_distance {net point} {
+  lassign $point x y
+  set best ""
+  foreach term [$net getITerms] {
+    lassign [center [$term getInst]] at_x at_y
+    set distance [expr {abs($at_x - $x) + abs($at_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+# the net of a list nearest a point whose wire stays on the change's layers
+proc nearest_net {nets point what} {
+  set best ""
+  foreach net $nets {
+    if {![on_change_layers $net]} continue
+    set distance [net_distance $net $point]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "freeze: no net for $what on the change's layers"
+  }
+  return $best
 }
 
 proc expect_master {inst pattern what} {
@@ -287,8 +364,17 @@ foreach candidate [lsort -real -index 0 $candidates] {
   if {[llength $next] != 1 || [lindex $next 0 0] ne "flop"} continue
   set following [lindex $next 0 1]
   if {[clock_branch $following] ne $branch} continue
+  if {![on_change_layers [pin_net $inst CLK]] || ![on_change_layers [pin_net $following SI]]} continue
   set neighbour $inst
   break
+}
+set scan_enable ""
+foreach candidate [lsort -real -index 0 $candidates] {
+  set net [pin_net [lindex $candidate 1] SE]
+  if {[on_change_layers $net]} {
+    set scan_enable $net
+    break
+  }
 }
 if {$neighbour eq ""} {
   error "freeze: no flop of branch $branch to join on a chain"
@@ -339,14 +425,14 @@ set answer_value [new_net answer_value_3]
 
 # freeze register, copied from CTRL[2] with data bit 3
 move_pin [$next_gate findITerm A1] $write_or_reset
-move_pin [$next_gate findITerm A2] $running
+move_pin [$next_gate findITerm A2] [nearest_net [buffered_copies $running] [center $next_gate] "out of reset"]
 move_pin [$next_gate findITerm A3] $data3
 move_pin [$next_gate findITerm B1] $freeze
 move_pin [$next_gate findITerm B2] $hold_ctrl
 move_pin [$next_gate findITerm Y] $freeze_next
 move_pin [$flop findITerm D] $freeze_next
 move_pin [$flop findITerm CLK] [pin_net $neighbour CLK]
-move_pin [$flop findITerm SE] [pin_net $neighbour SE]
+move_pin [$flop findITerm SE] $scan_enable
 move_pin [$flop findITerm SI] [pin_net $following SI]
 move_pin [$following findITerm SI] $freeze_n
 move_pin [$flop findITerm QN] $freeze_n
@@ -361,11 +447,7 @@ move_pin [$repeater findITerm A] $freeze_n_south
 move_pin [$repeater findITerm Y] $freeze_n_band
 set index 0
 foreach cluster $clusters gate $count_gates {
-  set nets {}
-  foreach term $cluster {
-    dict incr nets [$term getNet]
-  }
-  set reset [lindex [lsort -stride 2 -index 1 -integer -decreasing $nets] 0]
+  set reset [nearest_net [buffered_copies $running] [center $gate] "the reset of count_enable_$index"]
   set enable [new_net count_enable_$index]
   move_pin [$gate findITerm A] $reset
   move_pin [$gate findITerm B] $freeze_n_band
@@ -416,7 +498,9 @@ close $record
 
 # routing of the touched nets alone, each held to the change's layers
 # A net whose pins span more than FREEZE_LONG_SPAN um may also take the upper layers, whose lower
-# resistance keeps its edges within the slew limit.
+# resistance keeps its edges within the slew limit, and so may a net that ran on them before.
+set above [lmap net [dict keys $touched] {expr {[on_change_layers $net] ? [continue] : [$net getName]}}]
+puts "freeze: [llength $above] touched nets ran above [lindex [split $::env(FREEZE_LAYERS) -] 1] before the change ([join $above {, }])"
 source $::env(FLOW_NET_LAYER_HOOK)
 set short {}
 set long {}
@@ -429,7 +513,7 @@ foreach net [dict keys $touched] {
     lappend ys $y
   }
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[um $span] > $::env(FREEZE_LONG_SPAN)} {
+  if {[um $span] > $::env(FREEZE_LONG_SPAN) || ![on_change_layers $net]} {
     lappend long [$net getName]
   } else {
     lappend short [$net getName]
