@@ -191,3 +191,65 @@ Aktobe-WDB plan, section Review cases.
      - runs wdb_top_route (top_groute_1 to top_final_1), wdb_top_closure,
        wdb_closure_returns (top_r2, r2_slack), wdb_top_drop (r6_slack),
        clean_2
+
+Release 1.5: counter freeze in metal
+====================================
+
+The plan of the counter freeze (CTRL[3]), made in metal on release 1.4's top, was reviewed
+against the requirements and the release 1.4 project, and the cases below were worked through
+it. Each row gives the fix in the plan and the test or run that covers it. The freeze tests run
+in the top testbench of the patched copy (``make bench-top-freeze``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The freeze put into ``rtl/`` and ``tb/`` makes ``make`` synthesize and lay out a new
+       top, so the base layers, the placed cells and the XOR all differ. Built instead from
+       release 1.4's tree, the base's synthesis lacks the freeze, so sign-off's equivalence of
+       the changed netlist against it fails, and so does the bench.
+     - high
+     - The frozen design's RTL, testbench and scripts stay as they are. The change is a patch
+       in ``eco/`` applied to a copy, with its own sign-off configuration ``wdb_top_freeze``
+       (same limits, the copy's synthesis as files.synth, a [frozen] table, goals of its own).
+     - ``signoff run signoff/wdb_top_freeze.toml`` (lock, equiv, frozen), ``make base-digests``
+   * - E2
+     - The change stage moves a spare's inputs off its tie net. The tie nets are dont_touch as
+       well as the spares, so an edit that does not lift it is refused and the stage stops at
+       its first edit.
+     - medium
+     - dont_touch is lifted on each net that a pin leaves or joins and set again straight
+       after, and the change's record lists those nets.
+     - the change stage's log and record, the final spare comparison of the changed top
+   * - E3
+     - A freeze and a counter clear in one cycle. Both are configuration writes on the host
+       write channel, which takes one packet a cycle, so the case cannot occur and its test
+       would assert nothing.
+     - low
+     - The outcome table says that the case cannot occur. The freeze and a clear in
+       consecutive packets are tested.
+     - top bench run freeze: a clear in the packet after the freeze and in the packet before
+       its release
+   * - F1
+     - An event caused near the freeze write or its release: the event reaches its register
+       some cycles after its cause, so its count depends on where the cause lies.
+     - medium
+     - Within 8 cycles of either write the outcome is free, and outside it is fixed (counted
+       before the freeze and after the release, lost between).
+     - top bench run freeze, random_config with CTRL[3] written at random
+   * - F2
+     - A configuration read and a CTRL write accepted in one cycle.
+     - low
+     - The read is ordered first and returns the old CTRL[3], as for the other bits.
+     - top bench run freeze
+   * - F3
+     - The freeze set over rst_n alone or lrst_n alone, with an access in the first cycle after.
+     - medium
+     - rst_n clears the freeze and the counters, and lrst_n keeps both.
+     - top bench run freeze

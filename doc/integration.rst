@@ -267,6 +267,31 @@ no RwD of this port that has neither completed nor been discarded, and no comple
 still to come. A link layer that raises it early can let an RwD from before the reset land after
 a newer RwD of the same line.
 
+Event counters
+--------------
+
+The three event counters (PARITY_ERRORS, POISONED_LINES, DROPPED_COMPLETIONS) count while events
+go on, and a read returns one counter in one packet. From release 1.5, CTRL[3] freezes all
+three at once (Aktobe-WDB interface, section Configuration registers). Software takes a
+consistent snapshot, or counts over a known interval, as follows:
+
+#. Read CTRL and keep bits 0 and 2.
+#. Write CTRL with bit 3 set and bits 0 and 2 as read (bit 1 at 0, or the write flushes).
+#. Read CTRL again, which also shows that the freeze is set, then read the three counters. The
+   counters stop changing two cycles after the freeze write issues, and each configuration
+   read waits until the answer before it has left, so all three reads see the frozen values.
+#. Write a counter to clear it, if the next interval should start from 0.
+#. Write CTRL with bit 3 clear and bits 0 and 2 as before. Counting resumes, and events caused
+   while the counters were frozen are lost.
+
+Events caused within 8 cycles of the freeze write or of the release may be counted or lost
+(Aktobe-WDB interface, section Requests that meet), so an interval is exact to 8 cycles at each
+end.
+
+rst_n clears the freeze with the counters, and lrst_n keeps both. Release 1.4 reads CTRL[3] as
+0 and ignores a write of it, so software can tell the two apart by writing the bit and reading
+it back.
+
 Scan
 ----
 
@@ -411,9 +436,16 @@ are on no scan chain.
 
 ``make handoff`` writes the spare list of each level, ``wdb_bank_spares.csv`` and
 ``wdb_top_spares.csv``, from the final database and names it in the manifest. A line gives the
-instance, its cell, its group, its lower left corner in um, its orientation and the tie nets on
-its inputs. A bank's spares stand in each of the eight bank instances under the same names, so
+instance, its cell, its group, its lower left corner in um, its orientation, its state (used or
+unused) and the nets on its inputs and outputs (the tie nets for an unused spare). A bank's spares stand in each of the eight bank instances under the same names, so
 group ``g04`` of ``u_bank5`` is ``u_bank5/spare_g04_*``.
+
+Release 1.5 is such a change. It adds the counter freeze to release 1.4's top with nine spares
+and new wiring on M2 to M7 and V1 to V6, and the bank is unchanged. Every layer below M1, and
+M1, V7, M8, V8 and M9, is as in release 1.4, so release 1.5 shares release 1.4's base masks and
+its hand-off GDS differs only on those metal and via layers. ``wdb_top_spares.csv`` gives each
+spare's state (``unused`` or ``used``) with the nets on its inputs and outputs, so the used
+spares show with their new nets. The change's record is ``runs/wdb_freeze.rst``.
 
 A metal-only change keeps every layer below M1 as released: well, fin, gate, dummy gate, gate
 cut, active, the N and P selects, the Vt implants, SDT, LIG, LISD and V0. It may change M1 to M9

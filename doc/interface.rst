@@ -617,6 +617,12 @@ value.
      - 0
      - read, write
      - parity error injection
+   * - 0
+     - CTRL
+     - [3]
+     - 0
+     - read, write
+     - counter freeze (release 1.5)
    * - 1
      - AGE_LIMIT
      - [7:0]
@@ -644,6 +650,13 @@ value.
 
 Bits not listed read 0 and ignore writes. Indexes 5 to 63 read 0 and ignore
 writes. The registers are reset by rst_n and kept through lrst_n.
+
+A CTRL write sets bits 0, 2 and 3 together, and bit 1 flushes as before.
+While CTRL[3] is 1 no counter counts, and the events of that time are lost. A
+write to a counter still clears it, and reads return the values held. The
+freeze is reset to 0 by rst_n, which also clears the counters, and it is kept
+through lrst_n, so the counters stay frozen. Release 1.4 has no CTRL[3]: there
+the bit reads 0 and a write of it does nothing.
 
 Requests that meet
 ==================
@@ -723,6 +736,22 @@ follows arrival order.
    * - counter clear against events
      - An event reaches its counter some cycles after its cause, so a clear
        within 8 cycles of an event's cause may come before or after it (free).
+   * - freeze or release against events (release 1.5)
+     - An event whose cause comes within 8 cycles of the issue of the CTRL
+       write that sets CTRL[3], or of the write that clears it, may be counted
+       or lost (free). An event caused earlier than that before the freeze, or
+       later than that after the release, is counted, and one caused in between
+       is lost. The cause of an event is the forward on host_fwd that returns
+       a parity error, the transfer on link_cmp of a completion that is
+       dropped, and, for a drain that carries poison or a parity error, any
+       cycle from the issue of its line's last write to its RwD on link_rwd.
+   * - counter clear in the packet after the freeze or before the release
+       (release 1.5)
+     - The counter reads 0 after the clear and stays 0 until the release.
+       Events caused within 8 cycles of the release may count (free).
+   * - freeze and counter clear in one cycle
+     - Cannot occur: both are configuration writes on the host write channel,
+       which takes one packet a cycle.
    * - forwarded read against later writes
      - The forward contains exactly the writes accepted before the read.
    * - read leaving as a Req against writes accepted in its cycle or later

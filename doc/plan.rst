@@ -963,12 +963,68 @@ The change must then show three things: the new netlist is equivalent to the cha
 equal those of the released GDS, layer by layer (``make base-layers RELEASED=... CHANGED=...``,
 which XORs every layer below M1 and fails on any difference).
 
+Counter freeze in metal
+-----------------------
+
+Release 1.5 adds the counter freeze (CTRL[3]) to release 1.4's top as a metal-only change. The
+frozen design's RTL, testbench and flow build release 1.4's layout again, byte for byte, and a
+patch (``eco/freeze.patch``) changes a copy of the RTL and of the top testbench. The patched RTL
+writes the freeze so that each of its terms matches a net of the released netlist:
+
+* The freeze register copies CTRL[2]. Its next state is ``rst_n & (write ? data[3] : freeze)``,
+  which is CTRL[2]'s AO32 with write data bit 3 in place of bit 2.
+* The event registers load ``event & rst_n & !freeze``. Each of the 24 registers ahead of the
+  counters already loads ``event & rst_n`` through an AND2, so its reset input moves to a new
+  net, ``rst_n & !freeze``, and nothing else of the counters changes.
+* The read answer's bit 3 becomes ``value[3] | (select_ctrl & freeze)``. The CTRL select is a
+  net of the answer logic (it already serves bits 0 and 2), and bit 3 of CTRL read 0 before.
+
+.. list-table:: Terms of the change
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - term
+     - released nets and gates reused
+     - spares taken
+   * - freeze register
+     - CTRL[2]'s next-state AO32 inputs (write or reset, out of reset, hold), write data bit 3
+       from AGE_LIMIT[3]'s AO32, the clock leaf and scan enable of the nearest flop of the
+       ungated clk branch, a chain link between two flops of that branch
+     - SDFHx1, AO32x1 (next state), INVx1 (true value from QN)
+   * - counting enable
+     - the reset nets of the event registers' AND2 gates, one for each cluster of registers
+     - BUFx4 at the register, BUFx4 among the gates, one AND2x2 for each cluster (three)
+   * - answer bit 3
+     - the CTRL select (AND3 of the read index bits), the selected register's bit 3 (AO221)
+     - AO21x1
+
+The stage (``flow/freeze.tcl``) finds every point by the released netlist's names and checks the
+gate that it expects there, so a netlist that differs stops it. It takes for each term the unused
+spare of the kind needed that is nearest, in x plus y, to the logic that it serves, and records
+each one with its distance, role and nets. The event registers stand in the south band over
+280 um, so they are split where neighbours are more than 50 um apart, and each cluster gets its
+own AND2. One BUFx4 at the register drives the long net south, and a second among the gates
+keeps the edges of that net within the slew limit.
+
+The plan opens M2 to M4 and V1 to V3 to the change, where the nets of the configuration unit
+run. A net whose pins span more than 100 um (the long net south and its branches) may also take
+M5 to M7, whose lower resistance keeps its edges within the slew limit. Only nets that gain or
+lose a pin are routed again, each one whole. Where the stage has a choice (the copy of the reset
+that a new gate reads, the scan enable, the chain link, the clock leaf), it takes a net that runs
+on M2 to M4 alone, so that routing it again leaves the upper layers as they were. The event
+registers' reset nets have no such choice, since their pins must leave them, and two of them
+(``net59999``, ``net59997``) run on M5 to M7 as well, so they are routed again on M2 to M7. The
+change therefore touches M2 to M7 and V1 to V6, and M1 stays as released (the new vias' M1
+enclosures lie on the cells' pins). The [frozen] table of sign-off holds the layers that the
+change must leave as released, V7, M8, V8 and M9. A change that trims only the branch of a net
+that loses a pin would keep M5 to M7 as well, and is not done here.
+
 Verification
 ============
 
 The specification and a reference model of the block at its ports come
-before the RTL. The top testbench is written from this specification by
-someone other than the RTL's author and uses the reference model. Bench runs
+before the RTL. The top testbench is written from this specification and
+checks the block against the reference model, not against the RTL. Bench runs
 are named by their test, and each ends in a pass or fail line. The layout
 runs are planned.
 
