@@ -587,13 +587,15 @@ mutant-induction:
 own-checks:
 	scripts/run_steps.sh $(OWN_CHECKS)
 
-# Whole sign-off: every level rebuilt to GDS and views, the command at the bank and then at the
-# top, and the project's own checks. Runs outside CI.
-.PHONY: signoff $(addprefix signoff-whole-,$(SIGNED_LEVELS))
+# Whole sign-off: the bank and the base top rebuilt and the base shown equal to release 1.4 by
+# digest, the change made on it, the command at the bank and at the changed top, the base layers
+# of the change, and the project's own checks. Runs outside CI. The base top itself is signed off
+# by signoff-whole-wdb_top, which this run leaves out.
+.PHONY: signoff $(addprefix signoff-whole-,$(LEVELS) $(SIGNED_TOP))
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, as for a release.
 SIGNOFF_RECORD ?=
 
-$(addprefix signoff-whole-,$(SIGNED_LEVELS)): signoff-whole-%: $(BUILD)/%/final.gds
+$(addprefix signoff-whole-,$(LEVELS) $(SIGNED_TOP)): signoff-whole-%: $(BUILD)/%/final.gds
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 SIGNOFF_STEPS := wdb_bank-gds wdb_bank-views wdb_top-gds base-digests freeze-gds freeze-wires \
