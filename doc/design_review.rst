@@ -198,7 +198,8 @@ Release 1.5: counter freeze in metal
 The plan of the counter freeze (CTRL[3]), made in metal on release 1.4's top, was reviewed
 against the requirements and the release 1.4 project, and the cases below were worked through
 it. Each row gives the fix in the plan and the test or run that covers it. The freeze tests run
-in the top testbench of the patched copy (``make bench-top-freeze``).
+in the top testbench of the patched copy, in its freeze run and at the end of its directed run,
+which is the one that sign-off runs (``make bench-top-freeze``).
 
 .. list-table::
    :header-rows: 1
