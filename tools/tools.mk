@@ -9,6 +9,8 @@ SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 PNR = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 SIM4 = $(SIM4_TOOL) sim
 SIM4_GATES = $(SIM4) -nospecify --timescale 1ns/10ps --threads $(THREADS) --build-threads $(THREADS)
+# four-state runs held to the flow's thread count
+SIM4_PINNED = $(SIM4) --threads $(THREADS) --build-threads $(THREADS)
 
 # Two-state run from random register values in every instance of one module, drawn from a seed:
 # $(call SIM_RANDOM,MODULE,SEED). The bank bench sets no timescale, and without one its clock
