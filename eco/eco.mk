@@ -60,7 +60,7 @@ FREEZE_4STATE_RUNS := short.1 freeze.10
 
 # A four-state run passes with the rule of bench-top-4state: $(call freeze_4state_run,FILE LIST,TEST,SEED,LOG)
 freeze_4state_run = \
-  $(SIM4) -f $(1) --top wdb_top_tb +test=$(2) +seed=$(3) +period_ns=$(TOP_TB_PERIOD) > $(4) 2>&1; \
+  $(SIM4_PINNED) -f $(1) --top wdb_top_tb +test=$(2) +seed=$(3) +period_ns=$(TOP_TB_PERIOD) > $(4) 2>&1; \
   [ "$$(grep '^BENCH' $(4) | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E '^ERROR|BENCH FAIL' $(4)
 
 .PHONY: bench-top-freeze-4state
