@@ -48,7 +48,7 @@ pending-gate-test:
 
 # Three lanes side by side: the RTL items, the flow of both levels with the top's layout items
 # (the longest chain), and the checks of each level once its flow has finished.
-CI_STEPS := lock signoff-rtl-wdb_top signoff-rtl-wdb_bank signoff-rtl-freeze rules-test slvt-test pending-gate-test \
+CI_STEPS := lock signoff-rtl-wdb_top signoff-rtl-wdb_bank signoff-rtl-freeze freeze-bench-test rules-test slvt-test pending-gate-test \
   hold-classes-test memory-clocks-test spare-check-test annotation-test base-layers-test \
   '|' wdb_bank-gds wdb_bank-views wdb_top-gds base-digests freeze-gds signoff-layout-$(SIGNED_TOP) \
   '|' @wdb_bank-views floorplan-test rules-final-wdb_bank spare-check-wdb_bank equivalence-wdb_bank signoff-early-wdb_bank \
@@ -568,7 +568,7 @@ base-layers-test:
 # The checks of the project's own that sign-off runs beside the command, each with its failing case.
 OWN_CHECKS := floorplan-test floorplan-check slvt-test slvt-share scan-shift scan-shift-test \
   reset-x reset-x-test flat-timing-test flat-timing scan-enable-test scan-enable memory-clocks-test memory-clocks \
-  spare-check-test spare-check annotation-test
+  spare-check-test spare-check annotation-test freeze-bench-test
 
 # Survivor 28 by induction on host_issue_miter, and a wrong mark index that the same proof
 # must find apart at the ports (exit 1 of the script; a proof or no answer fails the target).
