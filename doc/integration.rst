@@ -430,7 +430,7 @@ Spare cells
 
 Both levels carry spare cells for a functional fix made in metal only (Aktobe-WDB plan, section
 Spare cells). Each bank holds 10 groups of 32 cells and the top 55 groups of 19 (run
-``clean_12``), so the block has 8 x 320 + 1,045 = 3,605 spares. Every spare is fixed, its inputs
+``clean_14``), so the block has 8 x 320 + 1,045 = 3,605 spares. Every spare is fixed, its inputs
 are tied to its group's own TIELO cells and its outputs are open. Spare flops see no clock and
 are on no scan chain.
 
@@ -466,8 +466,8 @@ The SRAM has a typical Liberty view only, which serves every corner under a 10% 
 timing figure through an SRAM is therefore an estimate. That covers the bank's read path and the
 minimum periods of its models (907 ps at SS), the top's FIFO paths and the minimum periods of
 its models (903 ps on clk at SS, ``logs/lib_func_ss.log``). In each bank the SRAMs draw 32.08 of
-its 39.71 mW (``clean_10``, ``macro_power_mw``), and the top's 439.68 mW counts the eight
-banks at that figure (``clean_10``), so power and the drop figures that follow from it are
+its 39.55 mW (``clean_14``, ``macro_power_mw``), and the top's 437.98 mW counts the eight
+banks at that figure (``clean_14``), so power and the drop figures that follow from it are
 estimates too. Each SRAM clock pin is gated by its port's access (Aktobe-WDB plan, section
 Memory clocks), so a workload that writes or reads more often than the sign-off workload draws
 more SRAM power, up to 8.3 mW an SRAM with every port used in every cycle.

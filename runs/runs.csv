@@ -63,3 +63,5 @@ top_spares_1,wdb_top,placement,,,,,,,spare stage 55 groups of 19; placement chec
 top_spares_2,wdb_top,final,35.1,0.0,3.2,,0,,two sites where padded cells meet; 55 groups 1045 cells; none moved resized or connected; spare check worst reach 53.9 um share 1.71%; placed 61251 (60206 others)
 clean_12,both,sign-off,33.5,0.0,3.2,,0,,make signoff --record from a fresh clone of d01e1cb: SIGNOFF PASS at wdb_bank and wdb_top with the lock compared and the bench locked; own checks 17 of 17; bank 39.55 mW top 437.97 mW; spares 8 x 320 + 1045; 56 min 44 s; CI 26 of 26 in 26 min 44 s
 clean_13,both,sign-off,33.5,0.0,3.2,,0,,make signoff --record from a fresh clone of the release commit bd184ac (v1.4): SIGNOFF PASS at wdb_bank and wdb_top with the lock compared; own checks 17 of 17; layouts and recorded figures equal to clean_12; 51 min 11 s beside CI (27 of 27 in 23 min 12 s)
+clean_14,both,sign-off,33.5,0.0,3.2,,0,,make signoff --record from a fresh clone of 3d8a4eb: base digests equal to release 1.4; counter freeze made in metal (9 spares; 36 nets rerouted; 0 cells added removed moved or resized); SIGNOFF PASS at wdb_bank and wdb_top_freeze; own checks 17 of 17; bank 39.55 mW top 437.98 mW; 65 min 3 s; CI 30 of 30 in 24 min 14 s
+freeze_1,wdb_top_freeze,final,35.1,0.0,3.2,,0,,counter freeze in metal on the release 1.4 top: 9 spares; 34 nets touched 2 neighbours moved; 2 touched nets ran above M4; slew clean with a repeater; M2-M7 and V1-V6 changed, M1 and V7-M9 not

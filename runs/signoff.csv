@@ -25,3 +25,17 @@ wdb_top,setup_slack_ns,0.033471
 wdb_top,synth_cells,26011
 wdb_top,timed_endpoints,41206
 wdb_top,wire_length_um,2.39169e+06
+wdb_top_freeze,bench_writes_per_cycle,0.952
+wdb_top_freeze,cell_area_um2,8407.92
+wdb_top_freeze,core_area_um2,198627
+wdb_top_freeze,die_area_um2,201222
+wdb_top_freeze,excepted_endpoints,504
+wdb_top_freeze,exceptions,14
+wdb_top_freeze,hold_slack_ns,0.003164
+wdb_top_freeze,max_delays_ns,10.952
+wdb_top_freeze,period_ns,0.952
+wdb_top_freeze,power_mw,437.975
+wdb_top_freeze,setup_slack_ns,0.033464
+wdb_top_freeze,synth_cells,25849
+wdb_top_freeze,timed_endpoints,41210
+wdb_top_freeze,wire_length_um,2.39275e+06

@@ -463,3 +463,41 @@ line for line (``runs/signoff.csv`` is unchanged in the clone). The own checks p
 
 CI (``.ci/run``) from a fresh clone of the same commit with an empty HOME passed 27 of 27 steps in
 23 minutes 12 seconds, beside clean_13; ``base-layers-test`` is the step added since clean_12's CI.
+
+Release 1.5: the base and the change (clean_14)
+------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_RECORD=--record`` in a fresh clone of
+``3d8a4eb``, with the lock folder beside it and an empty ``build/``, took 65 minutes 3 seconds.
+It built the bank and the base top from the frozen design, checked their final DEF and GDS
+against release 1.4's digests (all four equal), made the counter freeze in metal on the base
+top, signed off the bank and the changed top, checked the rules of both and the base layers of
+the change, and ran the own checks, 17 of 17. The changed top's DEF and GDS are byte-identical
+to those of the working build that ``runs/wdb_freeze.rst`` describes. ``runs/signoff.csv`` now
+holds the changed top's rows beside the earlier ones, which the run left as they were.
+
+::
+
+  PASS wdb_bank-gds (98 s)
+  PASS wdb_bank-views (9 s)
+  PASS wdb_top-gds (371 s)
+  PASS base-digests (1 s)
+  PASS freeze-gds (89 s)
+  PASS freeze-wires (15 s)
+  PASS signoff-whole-wdb_bank (360 s)
+  PASS signoff-whole-wdb_top_freeze (2457 s)
+  PASS rules-final-wdb_bank (0 s)
+  PASS rules-final-wdb_top_freeze (1 s)
+  PASS base-layers-freeze (451 s)
+  PASS own-checks (51 s)
+  ci: 12 passed, 0 failed
+
+  SIGNOFF PASS wdb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS wdb_top_freeze: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The base top was not signed off again in this run; it is release 1.4's, which ``clean_12`` and
+``clean_13`` signed off, byte for byte. CI (``.ci/run``) from a fresh clone of the same commit
+with an empty HOME passed 30 of 30 steps in 24 minutes 14 seconds. Against release 1.4's CI it
+runs the changed top's layout subset (``signoff-layout-wdb_top_freeze``, 815 s) in place of the
+base top's, and adds ``signoff-rtl-freeze`` (73 s), ``base-digests``, ``freeze-gds`` (90 s),
+``rules-final-wdb_top_freeze`` and ``spare-check-wdb_top_freeze``.
