@@ -65,3 +65,4 @@ clean_12,both,sign-off,33.5,0.0,3.2,,0,,make signoff --record from a fresh clone
 clean_13,both,sign-off,33.5,0.0,3.2,,0,,make signoff --record from a fresh clone of the release commit bd184ac (v1.4): SIGNOFF PASS at wdb_bank and wdb_top with the lock compared; own checks 17 of 17; layouts and recorded figures equal to clean_12; 51 min 11 s beside CI (27 of 27 in 23 min 12 s)
 clean_14,both,sign-off,33.5,0.0,3.2,,0,,make signoff --record from a fresh clone of 3d8a4eb: base digests equal to release 1.4; counter freeze made in metal (9 spares; 36 nets rerouted; 0 cells added removed moved or resized); SIGNOFF PASS at wdb_bank and wdb_top_freeze; own checks 17 of 17; bank 39.55 mW top 437.98 mW; 65 min 3 s; CI 30 of 30 in 24 min 14 s
 freeze_1,wdb_top_freeze,final,35.1,0.0,3.2,,0,,counter freeze in metal on the release 1.4 top: 9 spares; 34 nets touched 2 neighbours moved; 2 touched nets ran above M4; slew clean with a repeater; M2-M7 and V1-V6 changed, M1 and V7-M9 not
+clean_15,both,sign-off,33.5,0.0,3.2,,0,,make signoff --record from a fresh clone of the release commit 22f9771 (v1.5): base digests equal to release 1.4; SIGNOFF PASS at wdb_bank and wdb_top_freeze; own checks 18 of 18; changed top DEF and GDS and recorded figures equal to clean_14; 60 min 27 s; handoff 35 views; CI 31 of 31 in 22 min 54 s

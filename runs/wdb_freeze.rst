@@ -8,6 +8,41 @@ section Counter freeze in metal). The figures below are from the clean run ``cle
 (``make signoff --record`` from a fresh clone of ``3d8a4eb``), whose changed top is byte for
 byte that of the working build, unless a line names another run.
 
+The bench
+---------
+
+The patch changes the reference model and the top testbench of the copy, and leaves release
+1.4's files as they are. The model keeps every counter event with its cause (the forward with a
+parity error, the completion taken on link_cmp, the span from a drain's last write to its RwD),
+every clear, freeze and release, and every reset, and checks each counter read against the range
+that the 8-cycle window allows. The new freeze run (``+test=freeze``) holds:
+
+* the register: reset value, read back of CTRL writes with bit 3 set and clear, writes above bit
+  3, and a CTRL read and write accepted in one cycle both ways (the read sees the old value);
+* counting: one event of each kind counted while free, lost while frozen with the held values
+  read twice, and counted again after the release;
+* clears in the packet right after the freeze write and right before its release, in
+  consecutive cycles, for each counter;
+* sweeps of the freeze and the release against one event of each kind, with the outcome checked
+  outside the 8-cycle window;
+* rst_n alone and lrst_n alone with the freeze set and an access in the first cycle after each.
+
+The sweeps give the window that the design needs: a dropped completion reaches its register 7
+cycles after its transfer on link_cmp in 564 of 600 probes and 8 cycles in 36, so 7 cycles
+suffice for the freeze and the release, and a clear needs all 8. Forwards with a parity error
+change sides at the issue of the toggle, and drains inside their own span.
+
+Release 1.4 tests that changed, and why: ``random_config`` now writes CTRL bit 3 in one CTRL
+write of three, so its random stream for seed 3 differs; a flush write carries the model's freeze
+bit, so that a flush does not release a freeze; the model's CTRL read value holds bit 3; and every
+run now checks its counter reads against the model at each settle, which all release 1.4 runs
+pass. No release 1.4 test expected CTRL bit 3 to read 0. The design description allows at most 12
+bench runs, so sign-off runs the freeze tests at the end of the directed run, and ``make
+bench-top-freeze`` runs them on their own as well. On the release 1.4 RTL the freeze run fails at
+its first CTRL read (``expected 0000000000000009, seen 0000000000000001``), and each of six
+mutants of the patched copy (freeze not applied to parity, poison or drop events, not read back,
+left out of rst_n, or a clear ignored while frozen) fails it (``make freeze-bench-test``).
+
 The base
 --------
 

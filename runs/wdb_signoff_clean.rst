@@ -501,3 +501,35 @@ with an empty HOME passed 30 of 30 steps in 24 minutes 14 seconds. Against relea
 runs the changed top's layout subset (``signoff-layout-wdb_top_freeze``, 815 s) in place of the
 base top's, and adds ``signoff-rtl-freeze`` (73 s), ``base-digests``, ``freeze-gds`` (90 s),
 ``rules-final-wdb_top_freeze`` and ``spare-check-wdb_top_freeze``.
+
+Clean run of the release commit (clean_15)
+------------------------------------------
+
+The same command in a fresh clone of the release commit ``22f9771`` (tag ``v1.5``), with the lock
+folder beside it, took 60 minutes 27 seconds, and ``make handoff`` after it 66 seconds (35 views in
+the manifest). The base's digests equal release 1.4's again, the changed top's DEF and GDS are
+byte-identical to clean_14's, and the figures that it recorded equal clean_14's (``runs/signoff.csv``
+is unchanged in the clone). The own checks passed 18 of 18, with ``freeze-bench-test`` added.
+
+::
+
+  PASS wdb_bank-gds (59 s)
+  PASS wdb_bank-views (7 s)
+  PASS wdb_top-gds (386 s)
+  PASS base-digests (1 s)
+  PASS freeze-gds (83 s)
+  PASS freeze-wires (13 s)
+  PASS signoff-whole-wdb_bank (337 s)
+  PASS signoff-whole-wdb_top_freeze (2203 s)
+  PASS rules-final-wdb_bank (1 s)
+  PASS rules-final-wdb_top_freeze (2 s)
+  PASS base-layers-freeze (464 s)
+  PASS own-checks (70 s)
+  ci: 12 passed, 0 failed
+
+  SIGNOFF PASS wdb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS wdb_top_freeze: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+CI (``.ci/run``) from a fresh clone of the same commit with an empty HOME passed 31 of 31 steps in
+22 minutes 54 seconds, beside clean_15; ``freeze-bench-test`` (20 s) is the step added since
+clean_14's CI.
