@@ -584,7 +584,8 @@ rst_n and clear while gen_clear is high.
 Configuration registers
 =======================
 
-A configuration packet selects its register with address bits [5:0]. A read
+A configuration packet selects its register with address bits [5:0], and the
+other address bits are ignored. A read
 of a register returns its value in host_fwd_data[63:0]. Counters are 32 bits
 wide, count up from 0, stop at 2\ :sup:`32` − 1, and clear on a write of any
 value.
@@ -628,7 +629,7 @@ value.
      - [7:0]
      - 32
      - read, write
-     - cycles an entry may stay OPEN
+     - cycles an entry may stay OPEN, less one
    * - 2
      - PARITY_ERRORS
      - [31:0]
@@ -685,6 +686,9 @@ follows arrival order.
    * - write with combining off
      - The write allocates a new entry, CLOSED at once. An OPEN entry of its
        line is CLOSED in the same cycle.
+   * - write with be = 0
+     - Handled as any other write. An entry that only such writes reached
+       drains as a partial RwD with be = 0.
    * - merge in the cycle that the entry closes by age or by a read hit
      - The write merges, then the entry is CLOSED. Its drain carries the
        merged bytes.
@@ -733,9 +737,10 @@ follows arrival order.
      - Returns the value after all configuration writes issued before it.
        When a configuration read and write are accepted in one cycle, the
        read sees the old value.
-   * - counter clear against events
+   * - counter clear or read against events
      - An event reaches its counter some cycles after its cause, so a clear
-       within 8 cycles of an event's cause may come before or after it (free).
+       or a read within 8 cycles of an event's cause may come before or after
+       it (free).
    * - freeze or release against events (release 1.5)
      - An event whose cause comes within 8 cycles of the issue of the CTRL
        write that sets CTRL[3], or of the write that clears it, may be counted
@@ -745,6 +750,7 @@ follows arrival order.
        a parity error, the transfer on link_cmp of a completion that is
        dropped, and, for a drain that carries poison or a parity error, any
        cycle from the issue of its line's last write to its RwD on link_rwd.
+       A cause on lclk counts from the first clk edge after it.
    * - counter clear in the packet after the freeze or before the release
        (release 1.5)
      - The counter reads 0 after the clear and stays 0 until the release.
@@ -821,11 +827,21 @@ with its FIFO, and then its entry is sent again and completes later.
      - value
    * - minimum length of rst_n alone, of lrst_n alone, and of the overlap
        of both together
-     - 16 lclk cycles (16 ns)
+     - 16 lclk cycles (16 ns). Resets that overlap at all overlap for at
+       least 16 ns.
    * - clocks during a reset
      - both running
+   * - clocks outside a reset
+     - either may stop, low, and start again
    * - first accepted transfer at a port after its reset pin rises
-     - within 40 cycles of the port's clock
+     - within 40 cycles of the port's clock. After lrst_n, a read that waits
+       for its Req is offered on link_req within 40 lclk cycles. link_rwd
+       waits for link_clean.
+   * - clocks slower than rated
+     - Either clock may run at up to three times its rated period. A reset
+       then lasts at least 16 cycles of the slower clock, and the 8-cycle
+       counter windows and the 40-cycle recovery hold at the rated periods
+       only.
 
 A test that makes an access in the first cycle after a reset ends waits for
 the port's ready to rise and offers the transfer in that cycle. The

@@ -85,9 +85,10 @@ CLOSED in the same cycle.
 
 The age counter of an entry is loaded with AGE_LIMIT when the entry is
 allocated and counts down each cycle while the entry is OPEN. The entry is
-CLOSED when the counter reaches 0, so a line stays OPEN for AGE_LIMIT cycles
-at most (none with AGE_LIMIT = 0), and a new AGE_LIMIT applies to entries
-allocated after it. We keep
+CLOSED at the edge after the counter reaches 0, so a write issued up to
+AGE_LIMIT + 1 cycles after the one that allocated the entry still merges (one
+cycle with AGE_LIMIT = 0), and a new AGE_LIMIT applies to entries allocated
+after it. We keep
 the full bit in a flop rather than reducing the 64-bit mask in the loop, and
 a line that becomes full is CLOSED in the same cycle, and no full line stays
 OPEN.
