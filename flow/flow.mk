@@ -42,17 +42,25 @@ $(FLOW_RULES): $(BUILD)/rules/stamp
 	RULES_OUTPUT=$@ $(PNR) -log $(BUILD)/rules/derive.log flow/rules/derive.tcl > /dev/null
 	@tail -1 $(BUILD)/rules/derive.log
 
-# The rules check must fail on a layout that holds one exception of each kind.
+# The rules check must fail on each bad layout with exactly the exceptions listed next to it
+# (tests/cases/NAME.exceptions). The partition fixture is read for every case.
+RULES_TEST_CASES := rules_bad:partition rules_bad_top:top rules_bad_banks:top
+
 .PHONY: rules-test
 rules-test: $(FLOW_RULES)
-	@if FLOW_ROLE=partition FLOW_INPUT=tests/cases/rules_bad.def FLOW_MACRO_LEFS= \
-	  CHECK_REPORT=$(BUILD)/rules/rules_bad.txt \
-	  $(PNR) -log $(BUILD)/rules/rules_bad.log flow/rules/check.tcl > /dev/null 2>&1; then \
-	  echo "rules-test: the check passed a bad layout"; exit 1; fi
-	@for kind in clock_layer padding reserved_track; do \
-	  grep -q "^exception: $$kind " $(BUILD)/rules/rules_bad.txt || { echo "rules-test: $$kind missed"; exit 1; }; \
+	@for case in $(RULES_TEST_CASES); do \
+	  name=$${case%:*}; report=$(BUILD)/rules/$$name.txt; log=$(BUILD)/rules/$$name.log; rm -f $$report; \
+	  if FLOW_ROLE=$${case#*:} FLOW_INPUT=tests/cases/$$name.def FLOW_MACRO_LEFS=tests/cases/rules_partition.lef \
+	    FLOW_PARTITIONS=rules_partition CHECK_REPORT=$$report \
+	    $(PNR) -log $$log flow/rules/check.tcl > /dev/null 2>&1; then \
+	    echo "rules-test: FAIL, the check passed $$name.def"; exit 1; fi; \
+	  grep -q '^exceptions: ' $$report 2> /dev/null || { echo "rules-test: FAIL, no report on $$name.def, see $$log"; exit 1; }; \
+	  missed=$$(grep -vxF -f $$report tests/cases/$$name.exceptions | head -1); \
+	  test -z "$$missed" || { echo "rules-test: FAIL, $$name.def misses $$missed"; exit 1; }; \
+	  extra=$$(grep '^exception: ' $$report | grep -vxF -f tests/cases/$$name.exceptions | head -1); \
+	  test -z "$$extra" || { echo "rules-test: FAIL, $$name.def has an unlisted $$extra"; exit 1; }; \
 	done
-	@echo "rules-test: every kind of exception found"
+	@echo "rules-test: PASS, $(words $(RULES_TEST_CASES)) bad layouts fail with exactly their listed exceptions"
 
 # Stage template. $(1) is the level, which sets LEVEL_ROLE (partition or top), LEVEL_SCRIPTS
 # (its folder of floorplan.tcl and pdn.tcl), LEVEL_ENV (settings of its own scripts) and the
@@ -69,7 +77,7 @@ $$($(1)_OUT)/stamps/synth: FORCE
 
 $$($(1)_OUT)/stamps/floorplan: $$($(1)_OUT)/1_synth.v $$(FLOW_RULES) FORCE
 	@STAMP_SETTINGS='$$($(1)_ENV) $$(FLOW_DONT_USE) $$(FLOW_SIGNAL_LAYERS)' flow/stamp.sh $$@ \
-	  $$($(1)_OUT)/stamps/synth $$(FLOW_RULES) flow/setup.tcl $$($(1)_MACRO_LEFS) $$(wildcard $$($(1)_SCRIPTS)/floorplan.tcl $$($(1)_SCRIPTS)/pins.tcl)
+	  $$($(1)_OUT)/stamps/synth $$(FLOW_RULES) flow/setup.tcl flow/reserved.tcl $$($(1)_MACRO_LEFS) $$(wildcard $$($(1)_SCRIPTS)/floorplan.tcl $$($(1)_SCRIPTS)/pins.tcl)
 
 $$($(1)_OUT)/2_floorplan.odb: $$($(1)_OUT)/stamps/floorplan
 	$$($(1)_RUN) FLOW_NETLIST=$$($(1)_OUT)/1_synth.v FLOW_OUTPUT=$$@ \
@@ -118,7 +126,7 @@ $$($(1)_OUT)/placed.png: $$($(1)_OUT)/5_place.odb flow/picture.tcl
 	FLOW_INPUT=$$($(1)_OUT)/placed.def FLOW_OUTPUT=$$@ FLOW_MACRO_LEFS='$$($(1)_MACRO_LEFS)' QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $$(THREADS) flow/picture.tcl > $$($(1)_OUT)/picture.log 2>&1
 
-$$($(1)_OUT)/rules_check.txt: $$($(1)_OUT)/6_groute.odb flow/rules/check.tcl
+$$($(1)_OUT)/rules_check.txt: $$($(1)_OUT)/6_groute.odb flow/rules/check.tcl flow/reserved.tcl
 	$$($(1)_RUN) FLOW_INPUT=$$($(1)_OUT)/6_groute.odb CHECK_REPORT=$$@.part \
 	  $$(PNR) -log $$($(1)_OUT)/rules_check.log flow/rules/check.tcl > /dev/null
 	mv $$@.part $$@
@@ -245,7 +253,7 @@ $$($(1)_OUT)/final.odb: $$($(1)_OUT)/stamps/final
 $$($(1)_OUT)/final.def $$($(1)_OUT)/final.v $$($(1)_OUT)/final.spef: $$($(1)_OUT)/final.odb
 	@test -f $$@
 
-$$($(1)_OUT)/final_rules_check.txt: $$($(1)_OUT)/final.odb flow/rules/check.tcl
+$$($(1)_OUT)/final_rules_check.txt: $$($(1)_OUT)/final.odb flow/rules/check.tcl flow/reserved.tcl
 	$$($(1)_RUN) FLOW_INPUT=$$< CHECK_REPORT=$$@.part \
 	  $$(PNR) -log $$($(1)_OUT)/final_rules_check.log flow/rules/check.tcl > /dev/null
 	mv $$@.part $$@
@@ -268,7 +276,7 @@ $$($(1)_OUT)/spares.png: $$($(1)_OUT)/final.def flow/spares_picture.py
 	  $$(PYTHON_EXE) flow/spares_picture.py > $$($(1)_OUT)/spares_picture.log 2>&1 || { cat $$($(1)_OUT)/spares_picture.log; exit 1; }
 
 # views for the level above, each in a session of its own
-$$($(1)_OUT)/$(1).lef: $$($(1)_OUT)/final.odb flow/views.tcl
+$$($(1)_OUT)/$(1).lef: $$($(1)_OUT)/final.odb flow/views.tcl flow/reserved.tcl $$(FLOW_RULES)
 	$$($(1)_RUN) FLOW_CORNERS=slow FLOW_INPUT=$$< FLOW_VIEW=lef FLOW_OUTPUT=$$@ \
 	  $$(PNR) -log $$($(1)_OUT)/view_lef.log flow/views.tcl > /dev/null
 

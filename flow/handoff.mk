@@ -3,9 +3,8 @@
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := wdb_bank wdb_top
-# The top is handed off as changed in metal for the counter freeze, the bank as built.
 wdb_bank_HANDOFF_SOURCE := $(BUILD)/wdb_bank
-wdb_top_HANDOFF_SOURCE := $(BUILD)/wdb_top_freeze
+wdb_top_HANDOFF_SOURCE := $(BUILD)/wdb_top
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_SPEF_CORNERS := ss ff
 handoff_corner_upper_ss := SLOW
@@ -90,7 +89,7 @@ $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/stamps/gds
 	$$(HANDOFF_RECORD) --file $$@ --stage handoff-gds --level $(1)
 
 $(HANDOFF)/$(1)/stamps/lef: $($(1)_HANDOFF_SOURCE)/final.odb $$(FLOW_RULES) FORCE
-	@mkdir -p $$(@D) && flow/stamp.sh $$@ $($(1)_HANDOFF_SOURCE)/stamps/final flow/handoff_views.tcl $$(FLOW_RULES)
+	@mkdir -p $$(@D) && flow/stamp.sh $$@ $($(1)_HANDOFF_SOURCE)/stamps/final flow/handoff_views.tcl flow/reserved.tcl $$(FLOW_RULES)
 
 $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/stamps/lef
 	@mkdir -p $(HANDOFF)/$(1)/work $(HANDOFF)/$(1)/logs
@@ -155,14 +154,21 @@ $(HANDOFF)/MANIFEST.csv: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_FI
 	$(PYTHON_EXE) scripts/manifest.py write --records $(HANDOFF)/records --notes flow/handoff_notes.tsv \
 	  --root $(HANDOFF) --output $@ $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_FILES))
 
+# the abstracts alone, whose step fails when a shape of the level closes a reserved track
+.PHONY: handoff-lef
+handoff-lef: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).lef)
+
 .PHONY: handoff
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(level)-handoff) $(HANDOFF)/MANIFEST.csv
 
 # Manufacturability rules on any layout of either level, or on the chip around it:
-#   make rules-check DEF=FILE [ROLE=partition|top] [CLOCK_PORTS='clk lclk'] [MACRO_LEFS='A.lef B.lef']
+#   make rules-check DEF=FILE [ROLE=partition|top] [CLOCK_PORTS='clk lclk'] [MACRO_LEFS='A.lef B.lef'] [PARTITIONS=wdb_bank]
 # A DEF of wdb_bank is judged as a partition and any other DEF as a top, unless ROLE says otherwise.
-# A database (.odb) needs ROLE. The report goes to RULES_REPORT, and the exit status is 1 on any exception.
+# A database (.odb) needs ROLE. A top is also judged over every instance of the masters in
+# PARTITIONS, on their own reserved tracks. The report goes to RULES_REPORT, and the exit status
+# is 1 on any exception.
 MACRO_LEFS ?= $(SRAM_LEF) $(WDB_BANK_LEF)
+PARTITIONS ?= wdb_bank
 RULES_REPORT ?= $(BUILD)/rules/check_$(basename $(notdir $(DEF))).txt
 rules_design = $(if $(filter %.def,$(DEF)),$(shell sed -n 's/^DESIGN \([^ ;]*\).*/\1/p' $(DEF) | head -1))
 rules_role = $(or $(ROLE),$(if $(rules_design),$(if $(filter wdb_bank,$(rules_design)),partition,top)))
@@ -173,27 +179,60 @@ rules-check: $(FLOW_RULES)
 	@test -f "$(DEF)" || { echo "rules-check: name a layout, DEF=FILE (.def or .odb)"; exit 2; }
 	@test -n "$(rules_role)" || { echo "rules-check: a database needs ROLE=partition or ROLE=top"; exit 2; }
 	@mkdir -p $(dir $(RULES_REPORT))
-	@echo "rules-check: $(DEF) as a $(rules_role), clocks $(rules_clock_ports)"
-	@FLOW_ROLE=$(rules_role) FLOW_INPUT=$(DEF) FLOW_MACRO_LEFS='$(MACRO_LEFS)' FLOW_CLOCK_PORTS='$(rules_clock_ports)' \
-	  CHECK_REPORT=$(RULES_REPORT) $(PNR) -log $(RULES_REPORT:.txt=.log) flow/rules/check.tcl > /dev/null 2>&1; \
+	@echo "rules-check: $(DEF) as a $(rules_role), clocks $(rules_clock_ports)$(if $(filter top,$(rules_role)), partitions $(PARTITIONS))"
+	@rm -f $(RULES_REPORT); FLOW_ROLE=$(rules_role) FLOW_INPUT=$(DEF) FLOW_MACRO_LEFS='$(MACRO_LEFS)' FLOW_PARTITIONS='$(PARTITIONS)' \
+	  FLOW_CLOCK_PORTS='$(rules_clock_ports)' CHECK_REPORT=$(RULES_REPORT) $(PNR) -log $(RULES_REPORT:.txt=.log) flow/rules/check.tcl > /dev/null 2>&1; \
 	  status=$$?; \
 	  if [ ! -f $(RULES_REPORT) ] || ! grep -q '^exceptions: ' $(RULES_REPORT); then \
 	    echo "rules-check: the check did not finish, see $(RULES_REPORT:.txt=.log)"; tail -3 $(RULES_REPORT:.txt=.log); exit 1; fi; \
 	  grep -v '^exception: ' $(RULES_REPORT); grep '^exception: ' $(RULES_REPORT) | head -20; \
 	  echo "rules-check: report in $(RULES_REPORT)"; exit $$status
 
-# The wrapper must fail on a bad layout of each role and name every kind of exception in it.
+# The wrapper must fail on each bad layout with exactly the exceptions that rules-test lists for
+# it. The layouts without macros read no macro LEF, so that the test needs no built bank.
+RULES_CHECK_TEST_CASES := 'rules_bad ROLE=partition MACRO_LEFS=' 'rules_bad_top MACRO_LEFS=' \
+  'rules_bad_banks PARTITIONS=rules_partition MACRO_LEFS=tests/cases/rules_partition.lef'
+
 .PHONY: rules-check-test
 rules-check-test:
-	@for case in 'tests/cases/rules_bad.def partition' 'tests/cases/rules_bad_top.def'; do \
-	  set -- $$case; report=$(BUILD)/rules/check_test_$$(basename $$1 .def).txt; rm -f $$report; \
-	  if $(MAKE) --no-print-directory rules-check DEF=$$1 ROLE=$$2 RULES_REPORT=$$report > /dev/null 2>&1; then \
-	    echo "rules-check-test: $$1 passed"; exit 1; fi; \
-	  for kind in clock_layer padding reserved_track; do \
-	    grep -q "^exception: $$kind " $$report || { echo "rules-check-test: $$kind missed in $$1"; exit 1; }; \
-	  done; \
-	  echo "rules-check-test: $$1 fails with every kind of exception"; \
-	done
+	@count=0; for case in $(RULES_CHECK_TEST_CASES); do \
+	  set -- $$case; name=$$1; shift; count=$$((count + 1)); report=$(BUILD)/rules/check_test_$$name.txt; rm -f $$report; \
+	  if $(MAKE) --no-print-directory rules-check DEF=tests/cases/$$name.def RULES_REPORT=$$report "$$@" > /dev/null 2>&1; then \
+	    echo "rules-check-test: FAIL, $$name.def passed"; exit 1; fi; \
+	  grep -q '^exceptions: ' $$report 2> /dev/null || { echo "rules-check-test: FAIL, no report on $$name.def"; exit 1; }; \
+	  missed=$$(grep -vxF -f $$report tests/cases/$$name.exceptions | head -1); \
+	  test -z "$$missed" || { echo "rules-check-test: FAIL, $$name.def misses $$missed"; exit 1; }; \
+	  extra=$$(grep '^exception: ' $$report | grep -vxF -f tests/cases/$$name.exceptions | head -1); \
+	  test -z "$$extra" || { echo "rules-check-test: FAIL, $$name.def has an unlisted $$extra"; exit 1; }; \
+	done; \
+	echo "rules-check-test: PASS, $$count bad layouts fail through the wrapper with exactly their listed exceptions"
+
+# The top's abstract must not be written when a shape of the top lies on a reserved M6 track of a
+# partition that it places. Without that shape, the M6 obstruction must leave the track open over
+# the partition (x 3.24 um) and stay closed one track below it and beside the partition.
+HANDOFF_LEF_TEST = $(HANDOFF)/tests/handoff_top
+handoff_lef_test_run = FLOW_VIEW=lef FLOW_ROLE=top FLOW_CORNERS=slow FLOW_MACRO_LIBS= FLOW_RESULTS=$(HANDOFF)/tests \
+  FLOW_MACRO_LEFS=tests/cases/rules_partition.lef FLOW_PARTITIONS=rules_partition HANDOFF_WORK=$(HANDOFF)/tests \
+  FLOW_INPUT=tests/cases/handoff_top_$(1).def FLOW_OUTPUT=$(HANDOFF_LEF_TEST)_$(1).lef \
+  $(PNR) -log $(HANDOFF_LEF_TEST)_$(1).log flow/handoff_views.tcl > /dev/null 2>&1
+# 1 when an M6 obstruction of the LEF covers the point ($(1), $(2)) in microns
+handoff_m6_covered = awk -v x=$(1) -v y=$(2) '$$1 == "OBS" {obs = 1} obs && $$1 == "LAYER" {layer = $$2} \
+  obs && layer == "M6" && $$1 == "RECT" && $$2 <= x && x <= $$4 && $$3 <= y && y <= $$5 {found = 1} \
+  END {print found + 0}' $(HANDOFF_LEF_TEST)_open.lef
+
+.PHONY: handoff-lef-test
+handoff-lef-test: $(FLOW_RULES)
+	@mkdir -p $(HANDOFF)/tests && rm -f $(HANDOFF_LEF_TEST)_*
+	@if $(call handoff_lef_test_run,closed); then \
+	  echo "handoff-lef-test: FAIL, the abstract was written over a closed partition track"; exit 1; fi
+	@grep -q 'u_bank0 M6 track at 1.680 um closed by cross' $(HANDOFF_LEF_TEST)_closed.log 2> /dev/null || \
+	  { echo "handoff-lef-test: FAIL, the closed case failed without naming the track, see $(HANDOFF_LEF_TEST)_closed.log"; exit 1; }
+	@$(call handoff_lef_test_run,open) || \
+	  { echo "handoff-lef-test: FAIL, the open case failed, see $(HANDOFF_LEF_TEST)_open.log"; exit 1; }
+	@test -f $(HANDOFF_LEF_TEST)_open.lef || { echo "handoff-lef-test: FAIL, no abstract of the open case"; exit 1; }
+	@covered="$$($(call handoff_m6_covered,3.24,1.68)) $$($(call handoff_m6_covered,3.24,1.616)) $$($(call handoff_m6_covered,0.54,1.68))"; \
+	  test "$$covered" = "0 1 1" || { echo "handoff-lef-test: FAIL, M6 cover at the track, below it and beside the partition: $$covered, not 0 1 1"; exit 1; }
+	@echo "handoff-lef-test: PASS, a top shape on u_bank0's M6 track at 1.680 um stops the abstract, and without it the track is open over u_bank0 only"
 
 # The SDC check must fail on the project's own SDC, which sources other files, on budgets written
 # as numbers without the clock arrival, and on output delays with more clock path credit than the

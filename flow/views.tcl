@@ -4,9 +4,11 @@ read_db $::env(FLOW_INPUT)
 source flow/corners.tcl
 
 # Every layer that the block uses is closed over its whole area, since the level above
-# crosses a partition only on the layer above its top layer.
+# crosses a partition only on the layer above its top layer, except for the reserved tracks.
 if {$::env(FLOW_VIEW) eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUTPUT)
+  source $::env(FLOW_RULES)
+  source flow/reserved.tcl
+  write_reserved_lef [ord::get_db_block] $::env(FLOW_ROLE) $::env(FLOW_OUTPUT) [file dirname $::env(FLOW_OUTPUT)]
   exit
 }
 

@@ -21,7 +21,7 @@ set dbu [$block getDbUnitsPerMicron]
 set exceptions {}
 set notes {}
 
-# Shapes of a net's routing: wires and vias, or else its global-route guides.
+# Wires of a net's routing, without its vias
 proc routed_shapes {net} {
   set shapes {}
   set wire [$net getWire]
@@ -129,46 +129,38 @@ dict for {y members} $rows {
 lappend notes "padding: $padded_count padded cells placed"
 
 # reserved tracks
-# No wire, via or supply strap of the block may touch a reserved track's centre line.
-set reserved [dict get $rules_reserved_tracks $role]
-set layer [dict get $reserved layer]
-set pitch [expr {round([dict get $reserved pitch] * $dbu)}]
-set offset [expr {round([dict get $reserved offset] * $dbu)}]
-set step [expr {[dict get $reserved every] * $pitch}]
-set vertical [expr {[dict get $reserved axis] eq "x"}]
-set die [$block getDieArea]
-set span [expr {$vertical ? [$die xMax] : [$die yMax]}]
-proc on_reserved {low high} {
-  global offset step
-  set first [expr {$offset + int(ceil(($low - $offset) / double($step))) * $step}]
-  return [expr {$first <= $high}]
-}
-set checked 0
-foreach net [$block getNets] {
-  set boxes {}
-  foreach shape [routed_shapes $net] {
-    if {[lindex $shape 0] eq $layer} {
-      lappend boxes [lrange $shape 1 end]
+# No wire, via or supply strap of the block may touch a reserved track's centre line. The top
+# keeps its own tracks over the die and each partition's tracks over that partition, in the
+# partition's frame. A region is judged on the shapes that overlap its box only.
+source flow/reserved.tcl
+set regions [reserved_regions $block $role]
+foreach layer [lsort -unique [lmap region $regions {dict get $region layer}]] {
+  set shapes [reserved_net_shapes $block $layer]
+  foreach region $regions {
+    if {[dict get $region layer] ne $layer} continue
+    set name [dict get $region name]
+    set vertical [dict get $region vertical]
+    set offset [dict get $region offset]
+    set step [dict get $region step]
+    lassign [dict get $region box] box_x0 box_y0 box_x1 box_y1
+    lassign [expr {$vertical ? [list $box_x0 $box_x1] : [list $box_y0 $box_y1]}] box_low box_high
+    if {![reserved_on_grid $block $region]} {
+      lappend exceptions "reserved_grid $layer ([expr {$vertical ? "x" : "y"}] $offset + $step k) over $name"
     }
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} continue
-      if {[[$box getTechLayer] getName] eq $layer} {
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set checked 0
+    foreach shape $shapes {
+      lassign $shape net x0 y0 x1 y1
+      if {$x1 <= $box_x0 || $x0 >= $box_x1 || $y1 <= $box_y0 || $y0 >= $box_y1} continue
+      incr checked
+      set low [expr {max($box_low, $vertical ? $x0 : $y0)}]
+      set high [expr {min($box_high, $vertical ? $x1 : $y1)}]
+      if {$offset + int(ceil(($low - $offset) / double($step))) * $step <= $high} {
+        lappend exceptions "reserved_track $net $layer ($x0 $y0) ($x1 $y1) over $name"
       }
     }
-  }
-  foreach box $boxes {
-    incr checked
-    lassign $box x0 y0 x1 y1
-    set hit [expr {$vertical ? [on_reserved $x0 $x1] : [on_reserved $y0 $y1]}]
-    if {$hit} {
-      lappend exceptions "reserved_track [$net getName] $layer ($x0 $y0) ($x1 $y1)"
-    }
+    lappend notes "reserved tracks over $name: every [expr {$step / [dict get $region pitch]}] $layer track, $checked $layer shapes checked"
   }
 }
-lappend notes "reserved tracks: every [dict get $reserved every] $layer track, $checked $layer shapes checked"
 
 # report
 set report [open $::env(CHECK_REPORT) w]
