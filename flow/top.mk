@@ -28,7 +28,7 @@ wdb_top_KEEP := top_merge_north top_merge_south
 wdb_top_ENV := FLOW_SIGNAL_LAYERS=M2-M7 SDC_SCAN_FREE=1 FLOW_DONT_USE="$(FLOW_DONT_USE) *_ASAP7_75t_SL" \
   TOP_BANK_CHANNEL=10 TOP_EDGE=5 TOP_NORTH_SHARE=0.55 TOP_NORTH_FLOOR=55 TOP_SOUTH_FLOOR=45 \
   TOP_MEMORY_CHANNEL=8 TOP_MERGE_DEPTH_NORTH=21.6 TOP_MERGE_DEPTH_SOUTH=10.8 \
-  FLOW_SCAN_CHAINS="clk 3 lclk 1" FLOW_SCAN_FIRST=32 FLOW_CLOCK_PORTS="clk lclk"
+  FLOW_SCAN_CHAINS="clk 3 lclk 1" FLOW_SCAN_FIRST=32 FLOW_CLOCK_PORTS="clk lclk" FLOW_PARTITIONS=wdb_bank
 
 # Timing stages read the bank's view of each corner; synthesis, floorplan and placement the slow one.
 wdb_top_CORNER_LIBS := FLOW_MACRO_LIBS_SLOW="$(SRAM_LIB) $(WDB_BANK_LIB)" \

@@ -23,6 +23,12 @@ proc snap {value grid} {
 proc microns {value} {
   ord::dbu_to_microns $value
 }
+proc gcd {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
 
 # strip size
 # The strip is as wide as the bank row with its channels and an edge margin at each end, and as
@@ -48,6 +54,21 @@ set band_height [expr {$die_height - $bank_height}]
 set north_band [snap [expr {max($north_floor, $band_height * $::env(TOP_NORTH_SHARE))}] $row_height]
 set north_band [expr {min($north_band, $band_height - $south_floor)}]
 set south_band [expr {$band_height - $north_band}]
+
+# The bank row stands on a multiple of both the row height and the pitch of the banks' reserved
+# layer, so that the tracks that the banks keep open lie on the top's tracks, where the chip's
+# wires run.
+source flow/reserved.tcl
+set bank_layer [[ord::get_db_tech] findLayer [dict get $rules_reserved_tracks partition layer]]
+set bank_grid [expr {round($row_height * $dbu)}]
+set bank_pitch_dbu [$bank_layer getPitch]
+set bank_grid [expr {$bank_grid * $bank_pitch_dbu / [gcd $bank_grid $bank_pitch_dbu]}]
+set south_band [expr {round(round($south_band * $dbu / $bank_grid) * $bank_grid) / double($dbu)}]
+set north_band [expr {$band_height - $south_band}]
+if {$south_band < $south_floor || $north_band < $north_floor} {
+  error [format "floorplan: bands %.3f and %.3f um on the %.3f um bank grid fall below their floors" \
+    $north_band $south_band [expr {$bank_grid / double($dbu)}]]
+}
 puts [format "floorplan: strip %.3f x %.3f um, banks %.3f x %.3f um, channels %.3f um, north band %.3f um, south band %.3f um" \
   $die_width $die_height $bank_width $bank_height $channel $north_band $south_band]
 
@@ -66,7 +87,7 @@ source $platform/openRoad/make_tracks.tcl
 # onto the north band and its drain pins onto the south band. Bank places step by 0.144 um, the
 # common multiple of the M3 and M5 pitches, which keeps the banks' pins on the top's tracks.
 set bank_x [expr {round(($die_width - $row_width) / 2 / 0.144) * 0.144}]
-set bank_y [snap $south_band $row_height]
+set bank_y $south_band
 for {set index 0} {$index < 8} {incr index} {
   set x [expr {$bank_x + $index * $bank_pitch}]
   place_macro -macro_name u_bank$index -location [list $x $bank_y] -orientation R0 -exact
@@ -152,17 +173,23 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # reserved tracks
-# Every fourth M7 track over the top is kept for the chip's own routes.
-set reserved [dict get $rules_reserved_tracks $role]
-set reserved_layer [[ord::get_db_tech] findLayer [dict get $reserved layer]]
-set reserved_width [$reserved_layer getWidth]
-set track_step [expr {[dict get $reserved every] * round([dict get $reserved pitch] * $dbu)}]
-set track_offset [expr {round([dict get $reserved offset] * $dbu)}]
-set die_right [expr {round($die_width * $dbu)}]
-set die_top [expr {round($die_height * $dbu)}]
-for {set x $track_offset} {$x < $die_right} {incr x $track_step} {
-  odb::dbObstruction_create $block $reserved_layer [expr {$x - $reserved_width / 2}] 0 \
-    [expr {$x + $reserved_width / 2}] $die_top
+# Every fourth M7 track over the top, and over each bank the M6 tracks that the bank keeps open, are
+# kept for the chip's own routes. The banks' tracks must lie on the top's own.
+foreach region [reserved_regions $block $role] {
+  if {![reserved_on_grid $block $region]} {
+    error "floorplan: the reserved [dict get $region layer] tracks over [dict get $region name] miss the top's tracks"
+  }
+  set reserved_layer [[ord::get_db_tech] findLayer [dict get $region layer]]
+  set half [expr {[$reserved_layer getWidth] / 2}]
+  lassign [dict get $region box] x0 y0 x1 y1
+  foreach centre [reserved_centres $region] {
+    if {[dict get $region vertical]} {
+      odb::dbObstruction_create $block $reserved_layer [expr {$centre - $half}] $y0 [expr {$centre + $half}] $y1
+    } else {
+      odb::dbObstruction_create $block $reserved_layer $x0 [expr {$centre - $half}] $x1 [expr {$centre + $half}]
+    }
+  }
+  puts "floorplan: [llength [reserved_centres $region]] reserved [dict get $region layer] tracks over [dict get $region name]"
 }
 
 # pins
