@@ -13,12 +13,10 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk
 include tb/bank.mk
-include eco/eco.mk
 include model/model.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include scripts/gap.mk
-include flow/freeze.mk
 
 .PHONY: all
 all: flow-all

@@ -2,18 +2,14 @@
 
 SIGNOFF ?= signoff
 LEVELS := wdb_bank wdb_top
-# The top that is signed off and checked: release 1.4's top changed in metal for the counter freeze
-# (flow/freeze.mk). Its base, the top that the flow builds, is shown equal to release 1.4 by digest.
-SIGNED_TOP := wdb_top_freeze
-SIGNED_LEVELS := wdb_bank $(SIGNED_TOP)
 
 .PHONY: lock
 lock:
 	$(SIGNOFF) lock
 
 # RTL-level sign-off subset of one level: lock, design description, bench and mutants
-.PHONY: $(addprefix signoff-rtl-,$(LEVELS) $(SIGNED_TOP))
-$(addprefix signoff-rtl-,$(LEVELS) $(SIGNED_TOP)): signoff-rtl-%:
+.PHONY: $(addprefix signoff-rtl-,$(LEVELS))
+$(addprefix signoff-rtl-,$(LEVELS)): signoff-rtl-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_RTL_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rtl_$*
 
 SIGNOFF_RTL_CHECKS ?= lock,design,bench,coverage,mutants
@@ -27,13 +23,13 @@ $(addprefix signoff-early-,$(LEVELS)): signoff-early-%: $(BUILD)/%/5_place.odb
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_$*
 
 # placement, macros, grid, routing and slack of a routed level, against the pending list
-.PHONY: $(addprefix signoff-layout-,$(LEVELS) $(SIGNED_TOP))
-$(addprefix signoff-layout-,$(LEVELS) $(SIGNED_TOP)): signoff-layout-%: $(BUILD)/%/final.gds
+.PHONY: $(addprefix signoff-layout-,$(LEVELS))
+$(addprefix signoff-layout-,$(LEVELS)): signoff-layout-%: $(BUILD)/%/final.gds
 	$(SIGNOFF) run signoff/$*.toml --only placement,macros,grid,routing,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/layout_$*
 
 # own checks of a routed level against their rows in signoff/pending (keys LEVEL_rules)
-.PHONY: $(addprefix rules-final-,$(LEVELS) $(SIGNED_TOP))
-$(addprefix rules-final-,$(LEVELS) $(SIGNED_TOP)): rules-final-%:
+.PHONY: $(addprefix rules-final-,$(LEVELS))
+$(addprefix rules-final-,$(LEVELS)): rules-final-%:
 	scripts/pending_gate.sh $*_rules $(MAKE) --no-print-directory $*-final-rules
 
 # The gate must fail on a check that fails unlisted and on a listed check that passes.
@@ -48,12 +44,12 @@ pending-gate-test:
 
 # Three lanes side by side: the RTL items, the flow of both levels with the top's layout items
 # (the longest chain), and the checks of each level once its flow has finished.
-CI_STEPS := lock signoff-rtl-wdb_top signoff-rtl-wdb_bank signoff-rtl-freeze freeze-bench-test rules-test slvt-test pending-gate-test \
-  hold-classes-test memory-clocks-test spare-check-test annotation-test base-layers-test \
-  '|' wdb_bank-gds wdb_bank-views wdb_top-gds base-digests freeze-gds signoff-layout-$(SIGNED_TOP) \
+CI_STEPS := lock signoff-rtl-wdb_top signoff-rtl-wdb_bank freeze-bench-test rules-test rules-check-test handoff-lef-test \
+  slvt-test pending-gate-test hold-classes-test memory-clocks-test spare-check-test annotation-test base-layers-test \
+  '|' wdb_bank-gds wdb_bank-views bank-digests wdb_top-gds signoff-layout-wdb_top \
   '|' @wdb_bank-views floorplan-test rules-final-wdb_bank spare-check-wdb_bank equivalence-wdb_bank signoff-early-wdb_bank \
-  signoff-layout-wdb_bank @wdb_top-gds equivalence-wdb_top signoff-early-wdb_top floorplan-check slvt-share \
-  @freeze-gds rules-final-$(SIGNED_TOP) spare-check-$(SIGNED_TOP)
+  signoff-layout-wdb_bank @wdb_top-gds rules-final-wdb_top spare-check-wdb_top equivalence-wdb_top signoff-early-wdb_top \
+  floorplan-check slvt-share
 
 .PHONY: ci
 ci:
@@ -128,7 +124,7 @@ slvt-test:
 # out the fill and tap cells.
 SCAN_DIR := $(BUILD)/checks/scan
 SCAN_BANK_NETLIST ?= $(BUILD)/signoff/wdb_bank/layout/final.v
-SCAN_TOP_NETLIST ?= $(BUILD)/signoff/$(SIGNED_TOP)/layout/final.v
+SCAN_TOP_NETLIST ?= $(BUILD)/signoff/wdb_top/layout/final.v
 SCAN_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS) $(SRAM_LEF)
 KIT_MODELS := $(wildcard $(FLOW_PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v) $(FLOW_PLATFORM)/verilog/stdcell/empty.v
 
@@ -264,7 +260,7 @@ return-rule-test return-probe-test: return-%-test:
 # out by make, since the Liberty files of each are found by make's wildcard.
 FLAT_DIR := $(BUILD)/checks/flat
 FLAT_BANK_RUN ?= $(BUILD)/signoff/wdb_bank
-FLAT_TOP_RUN ?= $(BUILD)/signoff/$(SIGNED_TOP)
+FLAT_TOP_RUN ?= $(BUILD)/signoff/wdb_top
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
 FLAT_PORTS := host_* link_*
@@ -312,8 +308,8 @@ scan_enable = SCAN_ENABLE_LIBS='$(FLOW_LIBS) $(SRAM_LIB)' SCAN_ENABLE_LABEL=$(1)
   SCAN_ENABLE_DB=$(3) SCAN_ENABLE_SPEF=$(4) $(5) SCAN_ENABLE_REPORT=$(SCAN_ENABLE_DIR)/$(1).txt \
   $(PNR) -log $(SCAN_ENABLE_DIR)/$(1).log scripts/scan_enable.tcl > /dev/null
 scan_enable_bank = $(call scan_enable,$(1),$(2),$(3),$(4),SCAN_ENABLE_NETLISTS= SCAN_ENABLE_TOP= SCAN_ENABLE_BLOCK=)
-scan_enable_top = $(call scan_enable,wdb_top,constraints/wdb_top.shift.sdc,,$(BUILD)/$(SIGNED_TOP)/final.spef, \
-  SCAN_ENABLE_NETLISTS='$(BUILD)/wdb_bank/final.v $(BUILD)/$(SIGNED_TOP)/final.v' SCAN_ENABLE_TOP=wdb_top \
+scan_enable_top = $(call scan_enable,wdb_top,constraints/wdb_top.shift.sdc,,$(BUILD)/wdb_top/final.spef, \
+  SCAN_ENABLE_NETLISTS='$(BUILD)/wdb_bank/final.v $(BUILD)/wdb_top/final.v' SCAN_ENABLE_TOP=wdb_top \
   SCAN_ENABLE_BLOCK=wdb_bank SCAN_ENABLE_BLOCK_SPEF=$(BUILD)/wdb_bank/final.spef)
 
 .PHONY: scan-enable scan-enable-test
@@ -392,7 +388,6 @@ annotation-test:
 MEMORY_CLOCKS_DIR := $(BUILD)/checks/memory_clocks
 MEMORY_CLOCKS_wdb_bank := --clock wclk=clk --clock rclk=clk
 MEMORY_CLOCKS_wdb_top := --clock wclk=clk --clock rclk=lclk
-MEMORY_CLOCKS_wdb_top_freeze := $(MEMORY_CLOCKS_wdb_top)
 
 # $(1) level, $(2) activity file, $(3) netlist, $(4) label and report name
 memory_clocks = scripts/memory_clocks.py --label $(4) $(MEMORY_CLOCKS_$(1)) --activity $(2) --netlist $(3) \
@@ -402,7 +397,7 @@ memory_clocks = scripts/memory_clocks.py --label $(4) $(MEMORY_CLOCKS_$(1)) --ac
 memory-clocks:
 	@mkdir -p $(MEMORY_CLOCKS_DIR)
 	@failed=0; \
-	$(foreach level,$(SIGNED_LEVELS), \
+	$(foreach level,$(LEVELS), \
 	  $(call memory_clocks,$(level),$(BUILD)/signoff/$(level)/activity/activity.tcl,$(BUILD)/$(level)/final.v,$(level)) \
 	  || failed=1;) \
 	exit $$failed
@@ -457,14 +452,9 @@ SPARE_RECORD_wdb_top ?= $(BUILD)/wdb_top/2_spares.tsv
 spare_check = FLOW_INPUT=$(1) FLOW_MACRO_LEFS='$(2)' SPARE_GROUP='$(3)' SPARE_REACH=$(4) SPARE_RECORD=$(5) \
   $(7) CHECK_REPORT=$(BUILD)/checks/$(6).txt $(PNR) -log $(BUILD)/checks/$(6).log scripts/spare_check.tcl > /dev/null
 
-# The changed top is judged against the base's record, with the spares that the change used.
-SPARE_DEF_wdb_top_freeze ?= $(BUILD)/wdb_top_freeze/final.def
-SPARE_RECORD_wdb_top_freeze ?= $(BUILD)/wdb_top/2_spares.tsv
-SPARE_EXTRA_wdb_top_freeze := SPARE_USED=$(BUILD)/wdb_top_freeze/1_change.tsv
-
-.PHONY: spare-check $(addprefix spare-check-,$(LEVELS) wdb_top_freeze)
-spare-check: $(addprefix spare-check-,$(SIGNED_LEVELS))
-$(addprefix spare-check-,$(LEVELS) wdb_top_freeze): spare-check-%:
+.PHONY: spare-check $(addprefix spare-check-,$(LEVELS))
+spare-check: $(addprefix spare-check-,$(LEVELS))
+$(addprefix spare-check-,$(LEVELS)): spare-check-%:
 	@mkdir -p $(BUILD)/checks
 	@rm -f $(BUILD)/checks/spares_$*.txt
 	@status=0; \
@@ -565,10 +555,50 @@ base-layers-test:
 	@$(call base_layers_case,top,$(call BASE_CASE,released),$(call BASE_CASE,released),wdb_top,top)
 	@echo "base-layers-test: the metal change passed and every other case failed for its own reason"
 
+# The bank must be release 1.4's layout, byte for byte: the bank's digests of a clean release 1.4 run.
+.PHONY: bank-digests
+bank-digests: $(BUILD)/wdb_bank/final.gds
+	grep ' wdb_bank/' runs/wdb_base_digests.sha256 | (cd $(BUILD) && sha256sum --strict -c -)
+
+# The top bench's freeze run must pass on the RTL and fail on every mutant of the counter freeze
+# in tests/cases. The four-state simulator builds a copy in seconds, where Verilator takes minutes.
+FREEZE_TEST_DIR := $(BUILD)/checks/freeze
+FREEZE_MUTANTS := $(sort $(wildcard tests/cases/freeze_mutant_*.patch))
+freeze_run = $(SIM4_PINNED) -f $(1)/files.f --top wdb_top_tb +test=freeze +seed=10 +period_ns=$(TOP_TB_PERIOD) \
+  > $(1)/run.log 2>&1; [ "$$(grep '^BENCH' $(1)/run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E '^ERROR|BENCH FAIL' $(1)/run.log
+
+.PHONY: freeze-bench-test
+freeze-bench-test:
+	@rm -rf $(FREEZE_TEST_DIR) && mkdir -p $(FREEZE_TEST_DIR)/rtl
+	@cp -r rtl tb sim $(FREEZE_TEST_DIR)/rtl/
+	@for mutant in $(FREEZE_MUTANTS); do \
+	  dir=$(FREEZE_TEST_DIR)/$$(basename $$mutant .patch); \
+	  mkdir -p $$dir && cp -r rtl tb sim $$dir/; \
+	  patch -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -s -d $$dir -i $(CURDIR)/$$mutant \
+	    || { echo "freeze-bench-test: $$mutant does not apply to the RTL"; exit 1; }; \
+	done
+	@survived=""; \
+	for dir in $(FREEZE_TEST_DIR)/*/; do \
+	  dir=$${dir%/}; name=$$(basename $$dir); \
+	  printf '%s\n' $(addprefix $${dir}/,$(TOP_TB_RTL) $(TOP_TB_SIM) $(TOP_TB_SRC)) > $$dir/files.f; \
+	  if $(call freeze_run,$$dir); then passed=1; else passed=0; fi; \
+	  if [ $$name = rtl ]; then \
+	    [ $$passed = 1 ] && echo "freeze-bench-test rtl: freeze run PASS" \
+	      || { grep -m 5 -E 'ERROR|rror' $$dir/run.log; echo "freeze-bench-test: the freeze run fails on the RTL"; exit 1; }; \
+	  elif [ $$passed = 1 ]; then \
+	    echo "freeze-bench-test $$name: freeze run PASS, not caught"; survived="$$survived $$name"; \
+	  elif ! grep -q '^ERROR' $$dir/run.log; then \
+	    echo "freeze-bench-test $$name: freeze run failed with no error"; survived="$$survived $$name"; \
+	  else \
+	    printf 'freeze-bench-test %s: caught, %s\n' $$name "$$(grep -m 1 '^ERROR' $$dir/run.log)"; \
+	  fi; \
+	done; \
+	if [ -n "$$survived" ]; then echo "freeze-bench-test: not caught:$$survived"; exit 1; fi
+
 # The checks of the project's own that sign-off runs beside the command, each with its failing case.
 OWN_CHECKS := floorplan-test floorplan-check slvt-test slvt-share scan-shift scan-shift-test \
   reset-x reset-x-test flat-timing-test flat-timing scan-enable-test scan-enable memory-clocks-test memory-clocks \
-  spare-check-test spare-check annotation-test freeze-bench-test
+  spare-check-test spare-check annotation-test freeze-bench-test rules-test rules-check-test handoff-lef-test
 
 # Survivor 28 by induction on host_issue_miter, and a wrong mark index that the same proof
 # must find apart at the ports (exit 1 of the script; a proof or no answer fails the target).
@@ -587,19 +617,19 @@ mutant-induction:
 own-checks:
 	scripts/run_steps.sh $(OWN_CHECKS)
 
-# Whole sign-off: the bank and the base top rebuilt and the base shown equal to release 1.4 by
-# digest, the change made on it, the command at the bank and at the changed top, the base layers
-# of the change, and the project's own checks. Runs outside CI. The base top itself is signed off
-# by signoff-whole-wdb_top, which this run leaves out.
-.PHONY: signoff $(addprefix signoff-whole-,$(LEVELS) $(SIGNED_TOP))
+# Whole sign-off: both levels rebuilt to GDS and views, the bank shown equal to release 1.4 by
+# digest, the command at the bank and then at the top, the rules check of each routed level, the
+# top's hand-off abstract with every reserved track open, and the project's own checks. Runs
+# outside CI.
+.PHONY: signoff $(addprefix signoff-whole-,$(LEVELS))
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, as for a release.
 SIGNOFF_RECORD ?=
 
-$(addprefix signoff-whole-,$(LEVELS) $(SIGNED_TOP)): signoff-whole-%: $(BUILD)/%/final.gds
+$(addprefix signoff-whole-,$(LEVELS)): signoff-whole-%: $(BUILD)/%/final.gds
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
-SIGNOFF_STEPS := wdb_bank-gds wdb_bank-views wdb_top-gds base-digests freeze-gds freeze-wires \
-  signoff-whole-wdb_bank signoff-whole-$(SIGNED_TOP) rules-final-wdb_bank rules-final-$(SIGNED_TOP) base-layers-freeze own-checks
+SIGNOFF_STEPS := wdb_bank-gds wdb_bank-views bank-digests wdb_top-gds wdb_top-views signoff-whole-wdb_bank \
+  signoff-whole-wdb_top rules-final-wdb_bank rules-final-wdb_top handoff-lef own-checks
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
