@@ -77,7 +77,7 @@ $$($(1)_OUT)/stamps/synth: FORCE
 
 $$($(1)_OUT)/stamps/floorplan: $$($(1)_OUT)/1_synth.v $$(FLOW_RULES) FORCE
 	@STAMP_SETTINGS='$$($(1)_ENV) $$(FLOW_DONT_USE) $$(FLOW_SIGNAL_LAYERS)' flow/stamp.sh $$@ \
-	  $$($(1)_OUT)/stamps/synth $$(FLOW_RULES) flow/setup.tcl flow/reserved.tcl $$($(1)_MACRO_LEFS) $$(wildcard $$($(1)_SCRIPTS)/floorplan.tcl $$($(1)_SCRIPTS)/pins.tcl)
+	  $$($(1)_OUT)/stamps/synth $$(FLOW_RULES) flow/setup.tcl $$($(1)_FLOORPLAN_SOURCES) $$($(1)_MACRO_LEFS) $$(wildcard $$($(1)_SCRIPTS)/floorplan.tcl $$($(1)_SCRIPTS)/pins.tcl)
 
 $$($(1)_OUT)/2_floorplan.odb: $$($(1)_OUT)/stamps/floorplan
 	$$($(1)_RUN) FLOW_NETLIST=$$($(1)_OUT)/1_synth.v FLOW_OUTPUT=$$@ \

@@ -8,6 +8,7 @@ WDB_BANK_LIB_TYPICAL ?= $(BUILD)/wdb_bank/wdb_bank_tt.lib
 wdb_top_TOP := wdb_top
 wdb_top_ROLE := top
 wdb_top_SCRIPTS := flow/top
+wdb_top_FLOORPLAN_SOURCES := flow/reserved.tcl
 wdb_top_RTL ?= rtl/wdb_pkg.sv rtl/wdb_sync.sv rtl/wdb_clock_gate.sv rtl/wdb_sram_64x64.sv \
   $(sort $(wildcard rtl/top_*.sv)) rtl/wdb_bank.sv rtl/wdb_top.sv
 wdb_top_SDC := constraints/wdb_top.func.sdc

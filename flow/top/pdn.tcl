@@ -75,6 +75,46 @@ add_pdn_connect -grid memory -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
+# M5 stripe ends at the banks
+# pdngen stops an M5 strap that runs close beside a bank two M4 tracks short of the bank's south
+# edge. A wire that enters a bank pin near that corner from the track at the strap's end then runs
+# beside the wide strap, closer than its 0.072 um spacing, and the router could not clear two such
+# ends. Each of them steps back two more M4 tracks.
+set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+set reach [expr {4 * $m4_pitch}]
+set ends {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "wdb_bank"} continue
+  set box [$inst getBBox]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+        if {[$wire xMax] < [$box xMin] - $reach || [$wire xMin] > [$box xMax] + $reach} continue
+        if {[$wire yMax] > [$box yMin] || [$wire yMax] < [$box yMin] - $reach} continue
+        lappend ends [list $swire $wire]
+      }
+    }
+  }
+}
+foreach end $ends {
+  lassign $end swire wire
+  set layer [$wire getTechLayer]
+  lassign [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]] x0 y0 x1 y1
+  set cut [expr {$y1 - 2 * $m4_pitch}]
+  foreach via [$swire getWires] {
+    if {![$via isVia]} continue
+    lassign [$via getViaXY] vx vy
+    if {$vx >= $x0 && $vx <= $x1 && $vy > $cut - $m4_pitch && $vy <= $y1} {
+      error "pdn: a via at ([expr {$vx / 1000.0}] [expr {$vy / 1000.0}]) stands on the M5 strap end to be cut"
+    }
+  }
+  set type [$wire getWireShapeType]
+  odb::dbSBox_destroy $wire
+  odb::dbSBox_create $swire $layer $x0 $y0 $x1 $cut $type
+  puts [format "pdn: M5 strap at x %.3f stops at y %.3f, not %.3f" [expr {$x0 / 1000.0}] [expr {$cut / 1000.0}] [expr {$y1 / 1000.0}]]
+}
+
 source flow/top/memory_channels.tcl
 source flow/top/bank_feeds.tcl
 add_bank_feeds $block
