@@ -9,6 +9,63 @@ puts "clock layers: [llength $jogged] inner clock nets off their layers"
 # such a wire fits on one track in four, and where that track is taken, laypnr steps the net down
 # a layer to change tracks, also on a second route with the same rule. So a net that jogs is routed
 # again at the layers' own spacing. That can push a neighbour off its layers, hence the rounds.
+# From the second round, the wires on the clock layers within a micron of each jog, which may
+# hold the track that the jog steps around, are routed again too, after the jogging nets.
+proc clock_jog_neighbours {jogged low high} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set margin [$block getDbUnitsPerMicron]
+  set reach [expr {2 * $margin}]
+  set low_level [[$tech findLayer $low] getRoutingLevel]
+  set high_level [[$tech findLayer $high] getRoutingLevel]
+  set windows {}
+  foreach net $jogged {
+    set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} continue
+      set level [[$shape getTechLayer] getRoutingLevel]
+      if {$level >= $low_level && $level <= $high_level} continue
+      set near 0
+      foreach box $pins {
+        if {[$shape xMin] >= [$box xMin] - $reach && [$shape xMax] <= [$box xMax] + $reach &&
+            [$shape yMin] >= [$box yMin] - $reach && [$shape yMax] <= [$box yMax] + $reach} {
+          set near 1
+        }
+      }
+      if {!$near} {
+        lappend windows [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+          [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+      }
+    }
+  }
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -exact $jogged $net] >= 0} continue
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin [$net getWire]
+    set near 0
+    while {!$near && [$iterator next $shape]} {
+      if {[$shape isVia]} continue
+      set level [[$shape getTechLayer] getRoutingLevel]
+      if {$level < $low_level || $level > $high_level} continue
+      foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+          set near 1
+        }
+      }
+    }
+    if {$near} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 set round 0
 while {[llength $jogged] && $round < 3} {
   incr round
@@ -16,8 +73,12 @@ while {[llength $jogged] && $round < 3} {
   foreach net $jogged {
     $net setNonDefaultRule NULL
   }
+  set neighbours [expr {$round > 1 ? [clock_jog_neighbours $jogged $clock_low $clock_high] : {}}]
+  if {[llength $neighbours]} {
+    puts "clock layers: round $round routes again [llength $neighbours] wires beside the jogs ([join [lmap net $neighbours {$net getName}] {, }])"
+  }
   global_route -start_incremental
-  foreach net $jogged {
+  foreach net [concat $jogged $neighbours] {
     odb::dbWire_destroy [$net getWire]
   }
   global_route -end_incremental
