@@ -88,7 +88,7 @@ $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/stamps/gds
 	mv $$@.part $$@
 	$$(HANDOFF_RECORD) --file $$@ --stage handoff-gds --level $(1)
 
-$(HANDOFF)/$(1)/stamps/lef: $($(1)_HANDOFF_SOURCE)/final.odb $$(FLOW_RULES) FORCE
+$(HANDOFF)/$(1)/stamps/lef: $($(1)_HANDOFF_SOURCE)/final.odb $$(FLOW_RULES) $(call $(1)_HANDOFF_MACRO_LIBS,ss) FORCE
 	@mkdir -p $$(@D) && flow/stamp.sh $$@ $($(1)_HANDOFF_SOURCE)/stamps/final flow/handoff_views.tcl flow/reserved.tcl $$(FLOW_RULES)
 
 $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/stamps/lef
