@@ -94,7 +94,7 @@ wdb_top_CTS_ENV := CTS_MAX_SKEW=25 CTS_MAX_SLEW=45 CTS_MACRO_LEAD=70 CTS_HOLD_MA
 wdb_top_ROUTE_ENV := ROUTE_HOLD_MARGIN=-15 ROUTE_SETUP_MARGIN=25
 # ECO margins: the worst gap to sign-off over the path classes at the binding corner plus 3 ps,
 # 7.7 + 3 ps for setup (an input budget) and 0.1 + 3 ps for hold (runs/wdb_top_correlation.rst).
-wdb_top_ECO_ENV := ECO_HOLD_MARGIN=3 ECO_SETUP_MARGIN=11 ECO_HOLD_SCRIPT=flow/top/return_hold.tcl
+wdb_top_ECO_ENV := ECO_HOLD_MARGIN=3 ECO_SETUP_MARGIN=11 ECO_HOLD_SCRIPT=flow/top/eco_hold.tcl
 # the number of ECO rounds that the recipe of 9_eco.odb runs, for its stamp
 wdb_top_ECO_ROUNDS := eco_rounds=2
 WDB_BANK_GDS ?= $(BUILD)/wdb_bank/final.gds
@@ -108,7 +108,7 @@ $(BUILD)/wdb_top/7_cts.odb: $(BUILD)/wdb_top/stamps/cts
 	  $(PNR) -log $(BUILD)/wdb_top/7_cts.log flow/cts.tcl > /dev/null
 
 $(BUILD)/wdb_top/stamps/route: $(BUILD)/wdb_top/7_cts.odb FORCE
-	@STAMP_SETTINGS='$(wdb_top_ROUTE_ENV) $(FLOW_FILL_CELLS) $(FLOW_HOLD_REPAIR)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/cts flow/top/route.tcl $(FLOW_ROUTE_HOOK) $(FLOW_NET_LAYER_HOOK)
+	@STAMP_SETTINGS='$(wdb_top_ROUTE_ENV) $(FLOW_FILL_CELLS) $(FLOW_HOLD_REPAIR)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/cts flow/top/route.tcl flow/top/port_hold.tcl $(FLOW_ROUTE_HOOK) $(FLOW_NET_LAYER_HOOK)
 
 $(BUILD)/wdb_top/8_route.odb: $(BUILD)/wdb_top/stamps/route
 	$(wdb_top_RUN) $(wdb_top_ROUTE_ENV) FLOW_CORNERS='slow fast' FLOW_INPUT=$(BUILD)/wdb_top/7_cts.odb FLOW_OUTPUT=$@ \
@@ -116,7 +116,7 @@ $(BUILD)/wdb_top/8_route.odb: $(BUILD)/wdb_top/stamps/route
 
 $(BUILD)/wdb_top/stamps/eco: $(BUILD)/wdb_top/8_route.odb FORCE
 	@STAMP_SETTINGS='$(wdb_top_ECO_ENV) $(wdb_top_ECO_ROUNDS) $(FLOW_FILL_CELLS) $(FLOW_HOLD_REPAIR)' flow/stamp.sh $@ $(BUILD)/wdb_top/stamps/route flow/eco.tcl \
-	  flow/write_def.tcl flow/extract.tcl flow/top/return_hold.tcl $(FLOW_ECO_HOOK) $(FLOW_ROUTE_HOOK)
+	  flow/write_def.tcl flow/extract.tcl flow/top/eco_hold.tcl flow/top/port_hold.tcl flow/top/return_hold.tcl $(FLOW_ECO_HOOK) $(FLOW_ROUTE_HOOK)
 
 # Two ECO rounds, each on a fresh extraction of the layout before it. The first round's buffers
 # and new wires move the neighbours' coupling, which left a few return ends up to 2 ps under hold

@@ -43,6 +43,29 @@ foreach round {1 2} {
 }
 unset_dont_use $small_buffers
 
+# port buffers
+# The setup repair may take out every buffer between an input port and its first gate, as it did
+# on host_rd_valid, which sign-off's port_buffers item fails. Such a port gets a buffer again.
+set port_buffer [get_lib_cells */BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_buffer
+    puts "route: [$bterm getName] buffered again"
+  }
+}
+
+# Hold is repaired from both references of the port budgets (flow/top/port_hold.tcl).
+source flow/top/port_hold.tcl
+
 # hold, at both corners
 set hold_margin [expr {[info exists ::env(ROUTE_HOLD_MARGIN)] ? $::env(ROUTE_HOLD_MARGIN) : 5}]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
