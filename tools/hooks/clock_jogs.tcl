@@ -9,8 +9,9 @@ puts "clock layers: [llength $jogged] inner clock nets off their layers"
 # such a wire fits on one track in four, and where that track is taken, laypnr steps the net down
 # a layer to change tracks, also on a second route with the same rule. So a net that jogs is routed
 # again at the layers' own spacing. That can push a neighbour off its layers, hence the rounds.
-# From the second round, the wires on the clock layers within a micron of each jog, which may
-# hold the track that the jog steps around, are routed again too, after the jogging nets.
+# From the second round, the clock nets with wires on the clock layers within a micron of each
+# jog, which may hold the track that the jog steps around, are routed again too, after the jogging
+# nets. Signal nets stay, since among them are the return trunks, whose hold moves with their wires.
 proc clock_jog_neighbours {jogged low high} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -43,7 +44,7 @@ proc clock_jog_neighbours {jogged low high} {
   }
   set found {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -exact $jogged $net] >= 0} continue
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [lsearch -exact $jogged $net] >= 0} continue
     set iterator [odb::dbWireShapeItr]
     set shape [odb::dbShape]
     $iterator begin [$net getWire]
@@ -75,7 +76,7 @@ while {[llength $jogged] && $round < 3} {
   }
   set neighbours [expr {$round > 1 ? [clock_jog_neighbours $jogged $clock_low $clock_high] : {}}]
   if {[llength $neighbours]} {
-    puts "clock layers: round $round routes again [llength $neighbours] wires beside the jogs ([join [lmap net $neighbours {$net getName}] {, }])"
+    puts "clock layers: round $round routes again [llength $neighbours] clock nets beside the jogs ([join [lmap net $neighbours {$net getName}] {, }])"
   }
   global_route -start_incremental
   foreach net [concat $jogged $neighbours] {
