@@ -192,14 +192,15 @@ Aktobe-WDB plan, section Review cases.
        wdb_closure_returns (top_r2, r2_slack), wdb_top_drop (r6_slack),
        clean_2
 
-Release 1.5: counter freeze in metal
-====================================
+Counter freeze
+==============
 
-The plan of the counter freeze (CTRL[3]), made in metal on release 1.4's top, was reviewed
-against the requirements and the release 1.4 project, and the cases below were worked through
-it. Each row gives the fix in the plan and the test or run that covers it. The freeze tests run
-in the top testbench of the patched copy, in its freeze run and at the end of its directed run,
-which is the one that sign-off runs (``make bench-top-freeze``).
+The plan of the counter freeze (CTRL[3]) was reviewed against the requirements and the rest of
+the project, and the cases below were worked through it. Each row gives the fix and the test or
+run that covers it. The freeze tests run in the top testbench, in its freeze run and at the end
+of its directed run, which is the one that sign-off runs. ``make freeze-bench-test`` runs the
+freeze run on the RTL and on six mutants of the freeze (``tests/cases/freeze_mutant_*.patch``),
+and fails unless the run passes on the RTL and catches each mutant.
 
 .. list-table::
    :header-rows: 1
@@ -216,18 +217,21 @@ which is the one that sign-off runs (``make bench-top-freeze``).
        release 1.4's tree, the base's synthesis lacks the freeze, so sign-off's equivalence of
        the changed netlist against it fails, and so does the bench.
      - high
-     - The frozen design's RTL, testbench and scripts stay as they are. The change is a patch
-       in ``eco/`` applied to a copy, with its own sign-off configuration ``wdb_top_freeze``
-       (same limits, the copy's synthesis as files.synth, a [frozen] table, goals of its own).
-     - ``signoff run signoff/wdb_top_freeze.toml`` (lock, equiv, frozen), ``make base-digests``
+     - The freeze is in ``rtl/`` and ``tb/``, and ``make`` synthesizes and lays out the top
+       from it, so the netlist and the bench that sign-off checks both hold the freeze. The top
+       is a layout of its own, base layers included. The banks are the bank's hand-off layout,
+       equal to release 1.4's.
+     - sign-off of ``wdb_top`` (equiv, rtl), ``make freeze-bench-test``, ``make bank-digests``
    * - E2
      - The change stage moves a spare's inputs off its tie net. The tie nets are dont_touch as
        well as the spares, so an edit that does not lift it is refused and the stage stops at
        its first edit.
      - medium
-     - dont_touch is lifted on each net that a pin leaves or joins and set again straight
-       after, and the change's record lists those nets.
-     - the change stage's log and record, the final spare comparison of the changed top
+     - The freeze is in the RTL and takes no spare, so no tie net is edited. A change in metal
+       lifts dont_touch on each net that a pin leaves or joins and sets it again straight after
+       (Aktobe-WDB plan, section Metal-only changes).
+     - the spare check of the top (``make spare-check-wdb_top``), which finds every spare
+       tied to its group's TIELO cells and its outputs open
    * - E3
      - A freeze and a counter clear in one cycle. Both are configuration writes on the host
        write channel, which takes one packet a cycle, so the case cannot occur and its test

@@ -271,8 +271,8 @@ Event counters
 --------------
 
 The three event counters (PARITY_ERRORS, POISONED_LINES, DROPPED_COMPLETIONS) count while events
-go on, and a read returns one counter in one packet. From release 1.5, CTRL[3] freezes all
-three at once (Aktobe-WDB interface, section Configuration registers). Software takes a
+go on, and a read returns one counter in one packet. CTRL[3] freezes all three at once
+(Aktobe-WDB interface, section Configuration registers). Software takes a
 consistent snapshot, or counts over a known interval, as follows:
 
 #. Read CTRL and keep bits 0 and 2.
@@ -288,9 +288,7 @@ Events caused within 8 cycles of the freeze write or of the release may be count
 (Aktobe-WDB interface, section Requests that meet), so an interval is exact to 8 cycles at each
 end.
 
-rst_n clears the freeze with the counters, and lrst_n keeps both. Release 1.4 reads CTRL[3] as
-0 and ignores a write of it, so software can tell the two apart by writing the bit and reading
-it back.
+rst_n clears the freeze with the counters, and lrst_n keeps both.
 
 Scan
 ----
@@ -367,11 +365,26 @@ Routing over the block
 The block's signals use M1 to M7. Every fourth M7 track over the top is left empty for the
 chip's own routes, and every eighth M6 track over each bank (``build/rules/rules.tcl``, derived
 from the kit's technology LEF and track script). The M7 tracks have a pitch of 0.064 um with
-the first at x = 0.016 um, so the reserved ones stand at x = 0.016 + 0.256k um. The bank's
-reserved M6 tracks stand at y = 0.016 + 0.512k um. The LEF leaves each reserved track open over
-the block's whole length, 0.096 um wide, which is the gap between the wires of the neighbouring
-tracks. On the final top 3,917 of 3,919 reserved M7 tracks are open. The other two lie too
-near the die edge for the full opening (``build/handoff/wdb_top/logs/lef.log``). The bank's LEF opens 161 of 162.
+the first at x = 0.016 um, so the reserved ones stand at x = 0.016 + 0.256k um, 3,919 of them
+across the die. In the bank's own frame the reserved M6 tracks stand at y = 0.016 + 0.512k um,
+162 of them. The banks are placed at x = 5.472 + 125.28b um and y = 51.84 um (b = 0 to 7), and
+51.84 um is a multiple of the 0.064 um M6 pitch, so in the block's frame bank b's reserved M6
+tracks stand at y = 51.856 + 0.512k um, from x = 5.472 + 125.28b um to x = 120.654 + 125.28b um,
+on the top's own M6 tracks. The top's floorplan puts a routing obstruction on each of these
+tracks, so the top's wires keep off them.
+
+The top's LEF leaves each reserved M7 track open over the die's whole height, and each bank's
+reserved M6 tracks open over that bank's whole width. A track is open between the nearest
+shapes of its layer on either side, and never wider than the gap between the wires of the
+neighbouring tracks (0.096 um). A track whose full opening would leave its region (the die for
+M7, the bank for M6) is not opened, and the step that writes the LEF fails when a shape of the
+block closes a reserved track or when a region's tracks miss the block's own tracks of the
+layer. On the final top 3,917 of the 3,919 reserved M7 tracks are open, each 0.096 um wide, and
+the other two lie too near the die's edges for the full opening. Over each bank 161 of its 162
+reserved M6 tracks are open, each 0.096 um wide, and the one at y = 0.016 um in the bank's frame
+lies too near the bank's edge (``build/handoff/wdb_top/logs/lef.log``, one line for the die and
+one for each bank, run ``clean_17``). The bank's own LEF opens the same 161 tracks, and the top
+reads that same abstract of the bank.
 
 Manufacturability rules
 =======================
@@ -393,7 +406,9 @@ own layout around the block.
      - Every core cell with six or more signal pins keeps at least one free site on each side.
        Fill and decap cells do not count.
    * - reserved tracks
-     - No wire, via or supply strap touches the centre line of a reserved track.
+     - No wire, via or supply strap touches the centre line of a reserved track. At the top
+       this holds for the top's M7 tracks over the die and for each bank's M6 tracks over that
+       bank. Reserved tracks must also lie on the level's own tracks of their layer.
 
 The check runs on any DEF or database of either level with one command:
 
@@ -405,25 +420,33 @@ The check runs on any DEF or database of either level with one command:
 A DEF whose design is ``wdb_bank`` is judged as a partition and any other as a top. ``ROLE``
 overrides that, and a database (``.odb``) needs it. ``CLOCK_PORTS`` names the clock roots to
 trace (``clk`` in a partition, ``clk lclk`` at the top), and ``MACRO_LEFS`` the LEFs of the
-macros that the DEF places. The report is written to ``build/rules/check_NAME.txt`` (or
-``RULES_REPORT``) and printed, one line each, as below. The command exits with 1 if any
-exception is found, and also when the check cannot finish.
+macros that the DEF places. At the top, ``PARTITIONS`` names the masters of the partitions
+(``wdb_bank`` by default), and each of their instances is judged on its own reserved tracks.
+The report is written to ``build/rules/check_NAME.txt`` (or ``RULES_REPORT``) and printed, one
+line each, as below. The command exits with 1 if any exception is found, and also when the
+check cannot finish.
 
 .. code-block:: text
 
-   note: clock layers M6-M7: 158 clock nets above the last buffer stage, 156 of them routed
-   note: padding: 2201 padded cells placed
-   note: reserved tracks: every 4 M7 track, 50445 M7 shapes checked
+   note: clock layers M6-M7: 138 clock nets above the last buffer stage, 138 of them routed
+   note: padding: 2272 padded cells placed
+   note: reserved tracks over u_bank0: every 8 M6 track, 2360 M6 shapes checked
+   ...
+   note: reserved tracks over u_bank7: every 8 M6 track, 2340 M6 shapes checked
+   note: reserved tracks over die: every 4 M7 track, 219607 M7 shapes checked
    exception: clock_layer NET LAYER (X0 Y0) (X1 Y1)
    exception: padding INSTANCE west|east NEIGHBOUR
-   exception: reserved_track NET LAYER (X0 Y0) (X1 Y1)
+   exception: reserved_track NET LAYER (X0 Y0) (X1 Y1) over REGION
+   exception: reserved_grid LAYER (x|y OFFSET + STEP k) over REGION
    exceptions: 0
 
-Coordinates are in database units (1 nm). The notes above are from the final top, on which the
-check found no exception. The final bank gave none either (150 clock nets, 5,137 padded cells,
-7,053 M6 shapes). ``make rules-check-test`` runs the command on a small bad layout of each role
-(``tests/cases/rules_bad.def``, ``tests/cases/rules_bad_top.def``) and passes only if it fails
-on both with every kind of exception.
+Coordinates are in database units (1 nm), and REGION is ``die`` or a bank instance. The notes
+above are from the final top of run ``clean_17``, on which the check found no exception. The
+final bank gave none either (199 clock nets, 5,170 padded cells, 19,780 M6 shapes).
+``make rules-check-test`` runs the command on three small bad layouts, a partition
+(``tests/cases/rules_bad.def``), a top (``rules_bad_top.def``) and a top with two placed
+partitions (``rules_bad_banks.def``), and passes only if each fails with exactly the exceptions
+listed beside it (``tests/cases/NAME.exceptions``).
 
 Spare cells
 ===========
@@ -439,13 +462,6 @@ are on no scan chain.
 instance, its cell, its group, its lower left corner in um, its orientation, its state (used or
 unused) and the nets on its inputs and outputs (the tie nets for an unused spare). A bank's spares stand in each of the eight bank instances under the same names, so
 group ``g04`` of ``u_bank5`` is ``u_bank5/spare_g04_*``.
-
-Release 1.5 is such a change. It adds the counter freeze to release 1.4's top with nine spares
-and new wiring on M2 to M7 and V1 to V6, and the bank is unchanged. Every layer below M1, and
-M1, V7, M8, V8 and M9, is as in release 1.4, so release 1.5 shares release 1.4's base masks and
-its hand-off GDS differs only on those metal and via layers. ``wdb_top_spares.csv`` gives each
-spare's state (``unused`` or ``used``) with the nets on its inputs and outputs, so the used
-spares show with their new nets. The change's record is ``runs/wdb_freeze.rst``.
 
 A metal-only change keeps every layer below M1 as released: well, fin, gate, dummy gate, gate
 cut, active, the N and P selects, the Vt implants, SDT, LIG, LISD and V0. It may change M1 to M9

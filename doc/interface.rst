@@ -623,7 +623,7 @@ value.
      - [3]
      - 0
      - read, write
-     - counter freeze (release 1.5)
+     - counter freeze
    * - 1
      - AGE_LIMIT
      - [7:0]
@@ -652,12 +652,12 @@ value.
 Bits not listed read 0 and ignore writes. Indexes 5 to 63 read 0 and ignore
 writes. The registers are reset by rst_n and kept through lrst_n.
 
-A CTRL write sets bits 0, 2 and 3 together, and bit 1 flushes as before.
+A CTRL write sets bits 0, 2 and 3 together, and a 1 in bit 1 flushes.
 While CTRL[3] is 1 no counter counts, and the events of that time are lost. A
 write to a counter still clears it, and reads return the values held. The
 freeze is reset to 0 by rst_n, which also clears the counters, and it is kept
-through lrst_n, so the counters stay frozen. Release 1.4 has no CTRL[3]: there
-the bit reads 0 and a write of it does nothing.
+through lrst_n, so the counters stay frozen. Release 1.4 has no CTRL[3], and
+there the bit reads 0 and ignores writes.
 
 Requests that meet
 ==================
@@ -741,7 +741,7 @@ follows arrival order.
      - An event reaches its counter some cycles after its cause, so a clear
        or a read within 8 cycles of an event's cause may come before or after
        it (free).
-   * - freeze or release against events (release 1.5)
+   * - freeze or release against events
      - An event whose cause comes within 8 cycles of the issue of the CTRL
        write that sets CTRL[3], or of the write that clears it, may be counted
        or lost (free). An event caused earlier than that before the freeze, or
@@ -752,7 +752,6 @@ follows arrival order.
        cycle from the issue of its line's last write to its RwD on link_rwd.
        A cause on lclk counts from the first clk edge after it.
    * - counter clear in the packet after the freeze or before the release
-       (release 1.5)
      - The counter reads 0 after the clear and stays 0 until the release.
        Events caused within 8 cycles of the release may count (free).
    * - freeze and counter clear in one cycle

@@ -289,12 +289,29 @@ Configuration packets arrive on the host write channel with cfg = 1. The
 address field selects a register and data[63:0] holds the value. A read with
 cfg = 1 is answered on host_fwd in the slot that a forward issued in the same
 cycle would take. The registers are CTRL (combine enable, flush, parity error
-injection), AGE_LIMIT and three saturating counters of parity errors, poisoned
-lines and dropped completions. Their layout is in Aktobe-WDB interface,
-section Configuration registers. The top sends combine, inject and the age
-limit to all banks as static levels, and a flush as a one-cycle pulse that
+injection, counter freeze), AGE_LIMIT and three saturating counters of parity
+errors, poisoned lines and dropped completions. Their layout is in Aktobe-WDB
+interface, section Configuration registers. The top sends combine, inject and
+the age limit to all banks as static levels, and a flush as a one-cycle pulse that
 travels with the write bus, so it closes the lines of all writes issued
 before it and none issued after it.
+
+Counter freeze
+--------------
+
+CTRL[3] stops all three counters at once, so that software can read them as
+one snapshot or count over a known interval. The banks' event pulses
+(ev_parity, ev_poison, ev_drop) are first captured in one register for each
+bank and kind, 24 in all, and each counter adds up its eight registers in the
+next cycle. While the freeze register is 1 these event registers load 0, so no
+counter counts and the events of that time are lost. A write to a counter still
+clears it, and a read returns the value held.
+
+Every CTRL write loads the freeze register from data bit 3, together with bits
+0 and 2, and it reads back as CTRL[3]. rst_n resets it to 0 and clears the
+counters, and lrst_n leaves both alone. The freeze acts at issue, as every
+configuration write does, and the events that meet it are given in Aktobe-WDB
+interface, section Requests that meet.
 
 Parity and poison
 =================
@@ -655,8 +672,8 @@ Eight banks of 115 um with seven 10 um channels give 990 um, and the bands and
 the bank row give 55 + 92 + 45 = 192 um. The strip is then about 990 × 192 um
 (0.19 mm², a 5.2 to 1 outline). These are first figures and follow the bank
 size when the first placement resets it. With the placed bank the floorplan
-script makes the strip 1003.1 × 200.6 um (5.0 to 1), with a 64.8 um north
-band and a 52.9 um south band.
+script makes the strip 1003.1 × 200.6 um (5.0 to 1), with a 65.88 um north
+band and a 51.84 um south band.
 
 RTL freeze and outline
 ----------------------
@@ -669,9 +686,18 @@ utilization give 115.182 × 82.89 um. Eight banks, seven 10.098 um channels
 (the bank pitch is rounded to the 0.144 um pin grid) and a 5 um edge at each
 end need 1002.14 um. The 5:1 ratio gives a height of 200.43 um, which is
 rounded up to whole rows (0.27 um) as 200.61 um, and the width is five times
-that, 1003.05 um. The 117.7 um left over the bank row is split 55% north and
-45% south, which is 64.8 um and 52.9 um, above the bands' floors of 55 um and
-45 um from their tracks. The die is 1003.05 × 200.61 um, 0.2012 mm².
+that, 1003.05 um. The 117.72 um left over the bank row is split 55% north and
+45% south in whole rows, 64.8 um and 52.92 um. The bank row must also stand on
+the M6 grid, so that each bank's reserved M6 tracks (every eighth, at
+y = 0.016 + 0.512k um in the bank) lie on the top's M6 tracks
+(y = 0.016 + 0.064j um), where the chip's wires run. Its y is therefore a
+multiple of 8.64 um, the least common multiple of the row height (0.27 um) and
+the M6 pitch (0.064 um), and the south band is rounded to the nearest one,
+51.84 um. That leaves 65.88 um north, and both bands stay above their floors of
+55 um and 45 um from their tracks. The banks stand at x = 5.472 + 125.28b um and
+y = 51.84 um, so their reserved M6 tracks lie at y = 51.856 + 0.512k um in the
+top. The floorplan stage fails if a band falls below its floor or a bank's
+tracks miss the top's. The die is 1003.05 × 200.61 um, 0.2012 mm².
 
 Returns without valid masking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -744,6 +770,10 @@ strap could lie 1.5 um along a 0.288 um pin, behind a three-cut V6, and
 ``u_bank0`` read 13.1 mV on VSS (1.87%). In the RwD FIFO row the memory
 grid's M6 straps run on across the channels between the memories, so the
 cells there are not fed through several um of a 0.12 um M5 strap alone.
+An M5 strap that runs beside a bank stops four M4 tracks short of the bank
+row's south edge, which lies on an M4 track. Two tracks short, as the grid
+tool leaves it, a wire into a bank pin near the corner ran beside the strap's
+end closer than the 0.072 um that a 0.12 um strap needs.
 
 The bank row draws about 5 W/mm², the SRAMs at 2.5 mW each and the logic, so a
 bump feeds about 2,500 um² × 5 W/mm² = 12.5 mW, or 20 mA at 0.63 V. The static
@@ -766,6 +796,12 @@ insertion delay, which we take from the bank's timing model. Each bank has a
 separate tree on M5 and M6. lclk has a small tree at the south middle. Per-entry
 registers and wide pipeline stages are gated by ICG cells (ICGx2), whose test
 enable is scan_en.
+
+The SDC counts the port budgets from the register nearest the mean arrival of
+all the top's registers. The flat timing check, which times the top with the
+banks' netlists, counts them from the register nearest the mean of the port
+registers alone. The two can lie tens of ps apart, so hold repair at routing
+and in the ECO times the host and link inputs from both.
 
 Memory clocks
 -------------
@@ -848,8 +884,11 @@ One script derives these settings from the installed kit at build time
 (layers, pitches and offsets from the technology LEF, signal pin counts from
 the cell LEFs), and the flow applies them at both levels. A second script
 reads each routed database and fails on any exception: a clock segment off
-its layers, a padded cell with a neighbour inside its padding, or a wire on a
-reserved track.
+its layers, a padded cell with a neighbour inside its padding, a wire, via or
+supply strap on a reserved track, or reserved tracks that miss the level's own
+tracks of their layer. At the top it judges the M7 tracks over the die and each
+bank's M6 tracks over that bank. The top's floorplan puts a routing obstruction
+on each of these tracks, so the router leaves them empty.
 
 Spare cells
 ===========
@@ -951,7 +990,8 @@ A change is made on the released routed database of the level:
    with the released netlist to find the new logic.
 #. The new logic is built from spares of the groups nearest it: their inputs leave the tie
    nets for the function's nets, their outputs drive the new loads, and dont_touch is taken off
-   only the spares that are used.
+   only the spares that are used. Each net that a pin leaves or joins, a tie net included, has
+   its dont_touch lifted for the edit and set again straight after.
 #. A spare flop joins the tree on the leaf net of the nearest flop of its clock and branch, so
    it needs no new clock buffer. If the fix must be testable, the flop is put into the chain
    between two neighbouring flops of its branch (SI from the one, QN to the next) and the
@@ -963,62 +1003,6 @@ The change must then show three things: the new netlist is equivalent to the cha
 (``make equivalence-LEVEL``), the level passes sign-off, and the base layers of the new GDS
 equal those of the released GDS, layer by layer (``make base-layers RELEASED=... CHANGED=...``,
 which XORs every layer below M1 and fails on any difference).
-
-Counter freeze in metal
------------------------
-
-Release 1.5 adds the counter freeze (CTRL[3]) to release 1.4's top as a metal-only change. The
-frozen design's RTL, testbench and flow build release 1.4's layout again, byte for byte, and a
-patch (``eco/freeze.patch``) changes a copy of the RTL and of the top testbench. The patched RTL
-writes the freeze so that each of its terms matches a net of the released netlist:
-
-* The freeze register copies CTRL[2]. Its next state is ``rst_n & (write ? data[3] : freeze)``,
-  which is CTRL[2]'s AO32 with write data bit 3 in place of bit 2.
-* The event registers load ``event & rst_n & !freeze``. Each of the 24 registers ahead of the
-  counters already loads ``event & rst_n`` through an AND2, so its reset input moves to a new
-  net, ``rst_n & !freeze``, and nothing else of the counters changes.
-* The read answer's bit 3 becomes ``value[3] | (select_ctrl & freeze)``. The CTRL select is a
-  net of the answer logic (it already serves bits 0 and 2), and bit 3 of CTRL read 0 before.
-
-.. list-table:: Terms of the change
-   :header-rows: 1
-   :widths: 24 40 36
-
-   * - term
-     - released nets and gates reused
-     - spares taken
-   * - freeze register
-     - CTRL[2]'s next-state AO32 inputs (write or reset, out of reset, hold), write data bit 3
-       from AGE_LIMIT[3]'s AO32, the clock leaf and scan enable of the nearest flop of the
-       ungated clk branch, a chain link between two flops of that branch
-     - SDFHx1, AO32x1 (next state), INVx1 (true value from QN)
-   * - counting enable
-     - the reset nets of the event registers' AND2 gates, one for each cluster of registers
-     - BUFx4 at the register, BUFx4 among the gates, one AND2x2 for each cluster (three)
-   * - answer bit 3
-     - the CTRL select (AND3 of the read index bits), the selected register's bit 3 (AO221)
-     - AO21x1
-
-The stage (``flow/freeze.tcl``) finds every point by the released netlist's names and checks the
-gate that it expects there, so a netlist that differs stops it. It takes for each term the unused
-spare of the kind needed that is nearest, in x plus y, to the logic that it serves, and records
-each one with its distance, role and nets. The event registers stand in the south band over
-280 um, so they are split where neighbours are more than 50 um apart, and each cluster gets its
-own AND2. One BUFx4 at the register drives the long net south, and a second among the gates
-keeps the edges of that net within the slew limit.
-
-The plan opens M2 to M4 and V1 to V3 to the change, where the nets of the configuration unit
-run. A net whose pins span more than 100 um (the long net south and its branches) may also take
-M5 to M7, whose lower resistance keeps its edges within the slew limit. Only nets that gain or
-lose a pin are routed again, each one whole. Where the stage has a choice (the copy of the reset
-that a new gate reads, the scan enable, the chain link, the clock leaf), it takes a net that runs
-on M2 to M4 alone, so that routing it again leaves the upper layers as they were. The event
-registers' reset nets have no such choice, since their pins must leave them, and two of them
-(``net59999``, ``net59997``) run on M5 to M7 as well, so they are routed again on M2 to M7. The
-change therefore touches M2 to M7 and V1 to V6, and M1 stays as released (the new vias' M1
-enclosures lie on the cells' pins). The [frozen] table of sign-off holds the layers that the
-change must leave as released, V7, M8, V8 and M9. A change that trims only the branch of a net
-that loses a pin would keep M5 to M7 as well, and is not done here.
 
 Verification
 ============
@@ -1062,7 +1046,16 @@ runs are planned.
      - the reset cases of Aktobe-WDB interface, section Resets, as mapped in
        the table of reset cases below
    * - top bench, run directed
-     - the top cases of the review table below, registers and line closing
+     - the top cases of the review table below, registers and line closing,
+       and at its end the tests of the freeze run
+   * - top bench, run freeze
+     - the counter freeze: CTRL[3] written and read back, counting stopped
+       and resumed, clears next to the freeze and the release, events swept
+       across the freeze and release windows of each kind, and rst_n and
+       lrst_n with the freeze set. ``make freeze-bench-test`` runs it on the
+       RTL and on six mutants of the freeze
+       (``tests/cases/freeze_mutant_*.patch``) and fails unless it catches
+       each one
    * - four-state simulation, run short of the top bench
      - no control output is unknown after a joint reset from power-up
    * - scan shift simulation
