@@ -147,27 +147,27 @@ block's registers, which is also the reference of the port budgets.
    * - clk
      - 952 ps
      - north, M7
-     - 479.1 ps
-     - 373.5 ps
-     - 312.6 ps
-     - ``clean_2``, ``clock_arrival_clk_func_*``
+     - 499.2 ps
+     - 384.3 ps
+     - 318.0 ps
+     - ``clean_17``, ``clock_arrival_clk_func_*``
    * - lclk
      - 1000 ps
      - south, M3
-     - 213.3 ps
-     - 163.9 ps
-     - 136.0 ps
-     - ``clean_2``, ``clock_arrival_lclk_func_*``
+     - 281.5 ps
+     - 215.4 ps
+     - 177.7 ps
+     - ``clean_17``, ``clock_arrival_lclk_func_*``
    * - bank clk
      - 952 ps
      - north, M5
-     - 197.8 ps
-     - 143.4 ps
-     - 113.9 ps
-     - ``clean_2``, ``clock_arrival_clk_func_*``
+     - 201.9 ps
+     - 148.7 ps
+     - 119.9 ps
+     - ``clean_17``, ``clock_arrival_clk_func_*``
 
 The timing models give the tree's spread as the clock pin's ``max_clock_tree_path`` and
-``min_clock_tree_path`` tables. At SS, clk spans 510 to 599 ps late and 306 to 378 ps early
+``min_clock_tree_path`` tables. At SS, clk spans 531 to 587 ps late and 329 to 381 ps early
 across the input slews (``wdb_top_ss.lib``). In scan shift both clocks run at 10 ns with scan_en at 1.
 
 Port timing
@@ -235,11 +235,11 @@ credit ranges from a few ps for a register that branches off near the root to ne
 early-to-late spread of the reference for one in the reference's own branch, so one figure for
 a clock would be too large for some ports and too small for others. A port with several
 registers would take the least credit among them. For example, at SS the reference on clk
-arrives at 440.7 ps (early) to 508.2 ps (late), so host_wr_valid gets an input delay of
-380 + 508.2 = 888.2 ps for setup and 440.7 ps for hold. The register of host_wr_ready has a
-credit of 28.3 ps, so that port gets an output delay of 380 - 440.7 - 28.3 = -89.0 ps for setup
-and -(508.2 - 28.3) = -479.8 ps for hold (``wdb_top_func_ss.sdc``, whose header gives each
-clock's range of credits, 7.0 to 43.7 ps on clk).
+arrives at 466.6 ps (early) to 538.0 ps (late), so host_wr_valid gets an input delay of
+380 + 538.0 = 918.0 ps for setup and 466.6 ps for hold. The register of host_wr_ready has a
+credit of 9.5 ps, so that port gets an output delay of 380 - 466.6 - 9.5 = -96.1 ps for setup
+and -(538.0 - 9.5) = -528.4 ps for hold (``wdb_top_func_ss.sdc`` of run ``clean_17``, whose
+header gives each clock's range of credits, 9.5 to 65.1 ps on clk).
 
 Each hand-off SDC is read again in a fresh session with only the libraries, the hand-off netlist
 and SPEF, and must read without a message (``build/handoff/LEVEL/checks/``). Every input and
@@ -249,7 +249,7 @@ several registers may read worse by the spread of their credits. ``make handoff-
 the check failing on the project's SDC itself, on budgets without the clock arrival and on
 output delays with 5 ps more credit than the timer gives. At both levels, in both modes and at
 every corner, each port reads within 0.01 ps of the project's SDC, so the worst slacks are the
-sign-off ones. At the top the worst output hold is +57.8 ps at SS and +17.2 ps at FF
+sign-off ones. At the top the worst output hold is +60.5 ps at SS and +21.4 ps at FF
 (``checks/sdc_func_ss.txt``, ``checks/sdc_func_ff.txt``).
 
 Resets
@@ -350,12 +350,12 @@ which together use the 2.5% that the chip allows each rail.
      - run
    * - wdb_top, VDD and VSS
      - 2.0%
-     - 1.57% and 1.65%
-     - ``clean_2``
+     - 1.47% and 1.78%
+     - ``clean_17``
    * - wdb_bank
      - 0.5%
-     - 0.26% and 0.28%
-     - ``clean_2``
+     - 0.29% and 0.33%
+     - ``clean_17``
 
 M8 and M9 carry power only.
 
@@ -453,7 +453,7 @@ Spare cells
 
 Both levels carry spare cells for a functional fix made in metal only (Aktobe-WDB plan, section
 Spare cells). Each bank holds 10 groups of 32 cells and the top 55 groups of 19 (run
-``clean_14``), so the block has 8 x 320 + 1,045 = 3,605 spares. Every spare is fixed, its inputs
+``clean_17``), so the block has 8 x 320 + 1,045 = 3,605 spares. Every spare is fixed, its inputs
 are tied to its group's own TIELO cells and its outputs are open. Spare flops see no clock and
 are on no scan chain.
 
@@ -480,10 +480,10 @@ Estimates
 
 The SRAM has a typical Liberty view only, which serves every corner under a 10% derate. Every
 timing figure through an SRAM is therefore an estimate. That covers the bank's read path and the
-minimum periods of its models (907 ps at SS), the top's FIFO paths and the minimum periods of
-its models (903 ps on clk at SS, ``logs/lib_func_ss.log``). In each bank the SRAMs draw 32.08 of
-its 39.55 mW (``clean_14``, ``macro_power_mw``), and the top's 437.98 mW counts the eight
-banks at that figure (``clean_14``), so power and the drop figures that follow from it are
+minimum periods of its models (903 ps at SS), the top's FIFO paths and the minimum periods of
+its models (868 ps on clk at SS, ``logs/lib_func_ss.log``, run ``clean_17``). In each bank the SRAMs draw 32.08 of
+its 39.55 mW (``clean_17``, ``macro_power_mw``), and the top's 440.33 mW counts the eight
+banks at that figure (``clean_17``), so power and the drop figures that follow from it are
 estimates too. Each SRAM clock pin is gated by its port's access (Aktobe-WDB plan, section
 Memory clocks), so a workload that writes or reads more often than the sign-off workload draws
 more SRAM power, up to 8.3 mW an SRAM with every port used in every cycle.

@@ -15,7 +15,7 @@ top_route_1,wdb_top,detailed route,,,,,481954,,long nets held to M4-M7; router s
 top_final_1,wdb_top,final,-167.4,-12448,5.3,310,0,90335,all layers open to the router; extracted; functional mode; write bus into u_bank0 -167 ps with 33 repeaters
 bank_ir_1,wdb_bank,final,37.0,0.0,9.6,79,0,6445,four 0.216 um M5 pairs over each SRAM with one on its middle; core M5 straps every 2.7 um from 1.35 um; M6 straps and pins unchanged; IR 0.28% on VDD and 0.27% on VSS at 82.1 mW (was 1.005% and 1.068%); sign-off setup +48.3 ps; rules check clean
 bank_signoff_1,wdb_bank,sign-off,48.3,0.0,9.0,,0,4311,whole sign-off after the grid change: SIGNOFF PASS with --record; 27 checks pass
-top_clean_1,wdb_top,final,-43.2,-1603,-7.4,,0,,clean build on a fresh clone with the bank after its grid change; sign-off slack: setup -43.2 ps (79 endpoints), hold -7.4 ps at FF (2 endpoints); rules check 21 clock-layer exceptions
+top_clean_1,wdb_top,final,-43.2,-1603,-7.4,,0,,"clean build on a fresh clone with the bank after its grid change; sign-off slack: setup -43.2 ps (79 endpoints), hold -7.4 ps at FF (2 endpoints); rules check 21 clock-layer exceptions"
 top_trunks_1,wdb_top,final,-18.5,-337,7.7,,0,,broadcast trunks (BUFx12f every 100 um) and long links; bank views per corner; repair after global route -9.7 ps (was -278); sign-off setup -38.8 ps (202 endpoints) and hold passes
 top_skew_1,wdb_top,final,-7.2,-71,9.2,,0,,forward stage hold table and RwD capture clocked about 40 ps late; sign-off setup -27.6 ps (132 endpoints)
 top_margin_1,wdb_top,final,-0.9,-1,8.3,,0,,setup repaired 25 ps past zero after the tree; sign-off setup -23.1 ps (69 endpoints) and hold -3.5 ps at FF on link_rwd_ready
@@ -27,7 +27,7 @@ top_slew_0,wdb_top,eco,-4.6,,-4.1,,6022,,repeaters every 50 um on trunks and 65 
 top_slew_1,wdb_top,final,-39.5,-1294,9.4,,0,96281,repeaters every 45 um on trunks and links kept from repair; 6276 of 39362 long nets over 35 ps; sign-off setup -46.1 ps (104 endpoints) hold +5.1 ps; gap on the chains under 7 ps (was 24 to 29)
 bank_r1,wdb_bank,final,50.6,0.0,7.8,,0,6862,returns zero without valid (about 600 return flops); die sized from 60% grew to 87.75 um and broke the outline goal (10107 um2 against 9548)
 bank_r2,wdb_bank,final,40.4,0.0,8.1,,0,6789,outline fixed at the freeze 115.182 x 82.89 um; 63.5% at floorplan and 72% routed
-top_r1,wdb_top,final,25.5,0.0,10.6,,0,,first top after the return change and without clock delays; read a bank of the grown outline, not judged
+top_r1,wdb_top,final,25.5,0.0,10.6,,0,,"first top after the return change and without clock delays; read a bank of the grown outline, not judged"
 top_r2,wdb_top,final,35.7,0.0,10.1,,0,88593,returns zero without valid; merge stages a plain OR; capture gates enabled ahead; no clock delays; sign-off setup +37.9 ps hold +9.6 ps (r2_slack)
 bank_r3,wdb_bank,final,40.4,0.0,8.1,,0,6789,bar vias on the SRAM supply bars with a 0.072 um M4 enclosure drawn about their cuts; LVS passes; whole sign-off SIGNOFF PASS with --record
 top_r3,wdb_top,final,35.7,0.0,10.1,,0,88593,top_r2 with the bank of bank_r3; drop 1.74% VDD and 1.87% VSS (r3_ir)
@@ -64,5 +64,13 @@ top_spares_2,wdb_top,final,35.1,0.0,3.2,,0,,two sites where padded cells meet; 5
 clean_12,both,sign-off,33.5,0.0,3.2,,0,,make signoff --record from a fresh clone of d01e1cb: SIGNOFF PASS at wdb_bank and wdb_top with the lock compared and the bench locked; own checks 17 of 17; bank 39.55 mW top 437.97 mW; spares 8 x 320 + 1045; 56 min 44 s; CI 26 of 26 in 26 min 44 s
 clean_13,both,sign-off,33.5,0.0,3.2,,0,,make signoff --record from a fresh clone of the release commit bd184ac (v1.4): SIGNOFF PASS at wdb_bank and wdb_top with the lock compared; own checks 17 of 17; layouts and recorded figures equal to clean_12; 51 min 11 s beside CI (27 of 27 in 23 min 12 s)
 clean_14,both,sign-off,33.5,0.0,3.2,,0,,make signoff --record from a fresh clone of 3d8a4eb: base digests equal to release 1.4; counter freeze made in metal (9 spares; 36 nets rerouted; 0 cells added removed moved or resized); SIGNOFF PASS at wdb_bank and wdb_top_freeze; own checks 17 of 17; bank 39.55 mW top 437.98 mW; 65 min 3 s; CI 30 of 30 in 24 min 14 s
-freeze_1,wdb_top_freeze,final,35.1,0.0,3.2,,0,,counter freeze in metal on the release 1.4 top: 9 spares; 34 nets touched 2 neighbours moved; 2 touched nets ran above M4; slew clean with a repeater; M2-M7 and V1-V6 changed, M1 and V7-M9 not
+freeze_1,wdb_top_freeze,final,35.1,0.0,3.2,,0,,"counter freeze in metal on the release 1.4 top: 9 spares; 34 nets touched 2 neighbours moved; 2 touched nets ran above M4; slew clean with a repeater; M2-M7 and V1-V6 changed, M1 and V7-M9 not"
 clean_15,both,sign-off,33.5,0.0,3.2,,0,,make signoff --record from a fresh clone of the release commit 22f9771 (v1.5): base digests equal to release 1.4; SIGNOFF PASS at wdb_bank and wdb_top_freeze; own checks 18 of 18; changed top DEF and GDS and recorded figures equal to clean_14; 60 min 27 s; handoff 35 views; CI 31 of 31 in 22 min 54 s
+reserved_r1,wdb_top,final,26.9,0.0,3.0,,2,,top laid out from the RTL with the counter freeze; bank row at 51.84 um on the 8.64 um grid; M6 obstructions on the banks' reserved tracks; 2 M5 spacing violations where M5 straps stop beside banks 2 and 7
+reserved_r2,wdb_top,final,51.2,0.0,3.0,,0,,M5 straps beside a bank stop two more M4 tracks lower; 0 router violations; rules check 5 clock_layer exceptions on clknet_0__25930_
+reserved_r3,wdb_top,final,51.2,0.0,3.3,,0,,clock jog hook routes again every wire on the clock layers within 1 um of a jog (46 and 202); rules check clean; signed off as clean_16
+clean_16,both,sign-off,,,,,,,make signoff --record from a fresh clone of d584725: FAIL; bank digests equal release 1.4; port_buffers (host_rd_valid) and flat-timing hold -24.0 ps at FF; the top's sign-off killed by the OOM killer beside CI; 26 min 13 s; CI 31 of 31 in 28 min 36 s
+reserved_r4,wdb_top,final,16.7,0.0,-0.14,,0,,port cells held through the route stage's setup repair; ECO hold from the port registers' mean as well; second ECO round buffered 306 return links
+reserved_r5,wdb_top,final,16.7,0.0,-0.17,,0,,clock jog hook routes again only clock nets beside a jog (3); hold still negative
+reserved_r6,wdb_top,final,18.7,0.0,3.4,,0,,bare input port buffered again after the setup repair (host_rd_valid); port hold from the port registers' mean at routing and in the ECO; signed off as clean_17
+clean_17,both,sign-off,24.4,0.0,3.3,,0,,make signoff --record from a fresh clone of 9fc3a26: bank digests equal release 1.4; SIGNOFF PASS at wdb_bank (28) and wdb_top (29); rules 0 at both levels with vias; top LEF 3917 M7 and 8 x 161 M6 tracks open; own checks 21 of 21; flat +45.3/+3.3 ps; bank 39.55 mW top 440.33 mW; 57 min 6 s

@@ -12,19 +12,19 @@ wdb_bank,synth_cells,22579
 wdb_bank,timed_endpoints,44244
 wdb_bank,wire_length_um,223462
 wdb_top,bench_writes_per_cycle,0.952
-wdb_top,cell_area_um2,8407.92
+wdb_top,cell_area_um2,9148.12
 wdb_top,core_area_um2,198627
 wdb_top,die_area_um2,201222
 wdb_top,excepted_endpoints,504
 wdb_top,exceptions,14
-wdb_top,hold_slack_ns,0.003163
+wdb_top,hold_slack_ns,0.003301
 wdb_top,max_delays_ns,10.952
 wdb_top,period_ns,0.952
-wdb_top,power_mw,437.968
-wdb_top,setup_slack_ns,0.033471
-wdb_top,synth_cells,26011
-wdb_top,timed_endpoints,41206
-wdb_top,wire_length_um,2.39169e+06
+wdb_top,power_mw,440.328
+wdb_top,setup_slack_ns,0.024446
+wdb_top,synth_cells,25849
+wdb_top,timed_endpoints,41210
+wdb_top,wire_length_um,2.43915e+06
 wdb_top_freeze,bench_writes_per_cycle,0.952
 wdb_top_freeze,cell_area_um2,8407.92
 wdb_top_freeze,core_area_um2,198627

@@ -533,3 +533,75 @@ is unchanged in the clone). The own checks passed 18 of 18, with ``freeze-bench-
 CI (``.ci/run``) from a fresh clone of the same commit with an empty HOME passed 31 of 31 steps in
 22 minutes 54 seconds, beside clean_15; ``freeze-bench-test`` (20 s) is the step added since
 clean_14's CI.
+
+Release 1.6: a failed run (clean_16)
+------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_RECORD=--record`` in a fresh clone of ``d584725``,
+the top laid out again from the RTL with the freeze (``runs/wdb_top_reserved.rst``, run
+reserved_r3), failed after 26 minutes 13 seconds. The bank's digests equal release 1.4's and the bank
+signed off, and the rules check of both levels and both hand-off abstracts passed. The top's
+sign-off run was killed by the kernel's out-of-memory killer 501 s in, while CI ran beside it on
+the same machine (a 14 GB Python process), after its electrical group had failed::
+
+  FAIL  electrical   12 of 13 items passed, 421 s
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: host_rd_valid
+
+and the own checks failed on flat timing at FF, in both modes::
+
+  FAIL func FF: setup 249.4 ps, hold -24.0 ps, 8 blocks (u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7)
+
+::
+
+  PASS wdb_bank-gds (51 s)
+  PASS wdb_bank-views (8 s)
+  PASS bank-digests (0 s)
+  PASS wdb_top-gds (375 s)
+  PASS wdb_top-views (24 s)
+  PASS signoff-whole-wdb_bank (508 s)
+  FAIL signoff-whole-wdb_top (501 s)
+  PASS rules-final-wdb_bank (2 s)
+  PASS rules-final-wdb_top (9 s)
+  PASS handoff-lef (15 s)
+  FAIL own-checks (80 s)
+  ci: 9 passed, 2 failed
+
+CI (``.ci/run``) from a fresh clone of the same commit with an empty HOME passed 31 of 31 steps in
+28 minutes 36 seconds; its layout subset of the top does not hold the electrical group. Both
+faults were mended in the layout (reserved_r6), and the later runs keep CI off the machine while the
+top's sign-off runs.
+
+Release 1.6 (clean_17)
+----------------------
+
+The same command in a fresh clone of ``9fc3a26`` (reserved_r6 of ``runs/wdb_top_reserved.rst``), with
+the lock folder beside it and an empty ``build/``, took 57 minutes 6 seconds with nothing else on
+the machine. The bank's final DEF and GDS equal release 1.4's by digest, the top's DEF is
+byte-identical to reserved_r6's working build, and ``runs/signoff.csv`` now holds this top's figures.
+The rules check of both levels and both hand-off LEFs passed, and the own checks passed 21 of 21,
+flat timing among them::
+
+  PASS func FF: setup 249.3 ps, hold 3.3 ps, 8 blocks (u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7)
+  PASS func SS: setup 45.3 ps, hold 24.9 ps, 8 blocks (u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7)
+
+::
+
+  PASS wdb_bank-gds (73 s)
+  PASS wdb_bank-views (10 s)
+  PASS bank-digests (0 s)
+  PASS wdb_top-gds (486 s)
+  PASS wdb_top-views (22 s)
+  PASS signoff-whole-wdb_bank (349 s)
+  PASS signoff-whole-wdb_top (2401 s)
+  PASS rules-final-wdb_bank (0 s)
+  PASS rules-final-wdb_top (6 s)
+  PASS handoff-lef (14 s)
+  PASS own-checks (65 s)
+  ci: 11 passed, 0 failed
+
+  SIGNOFF PASS wdb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS wdb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Sign-off's electrical group now passes at the top (13 of 13 items, port_buffers among them), and
+its drop check reads 1.4726% on VDD at a FIFO macro and 1.7751% on VSS at ``cts_macro_clock_6``
+(limit 2%).
