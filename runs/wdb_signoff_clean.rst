@@ -605,3 +605,7 @@ flat timing among them::
 Sign-off's electrical group now passes at the top (13 of 13 items, port_buffers among them), and
 its drop check reads 1.4726% on VDD at a FIFO macro and 1.7751% on VSS at ``cts_macro_clock_6``
 (limit 2%).
+
+CI (``.ci/run``) from a fresh clone of ``d76e6f9`` (clean_17's flow, with one comment of the ECO
+hold script dropped) with an empty HOME passed 31 of 31 steps in 20 minutes 48 seconds, alone on
+the machine. ``make handoff`` in the clean_17 clone wrote 35 views in 72 seconds.
