@@ -74,3 +74,4 @@ reserved_r4,wdb_top,final,16.7,0.0,-0.14,,0,,port cells held through the route s
 reserved_r5,wdb_top,final,16.7,0.0,-0.17,,0,,clock jog hook routes again only clock nets beside a jog (3); hold still negative
 reserved_r6,wdb_top,final,18.7,0.0,3.4,,0,,bare input port buffered again after the setup repair (host_rd_valid); port hold from the port registers' mean at routing and in the ECO; signed off as clean_17
 clean_17,both,sign-off,24.4,0.0,3.3,,0,,make signoff --record from a fresh clone of 9fc3a26: bank digests equal release 1.4; SIGNOFF PASS at wdb_bank (28) and wdb_top (29); rules 0 at both levels with vias; top LEF 3917 M7 and 8 x 161 M6 tracks open; own checks 21 of 21; flat +45.3/+3.3 ps; bank 39.55 mW top 440.33 mW; 57 min 6 s
+clean_18,both,sign-off,24.4,0.0,3.3,,0,,make signoff --record from a fresh clone of the release commit 1cfde8c (v1.6): bank digests equal release 1.4; SIGNOFF PASS at wdb_bank and wdb_top; top DEF and GDS and recorded figures equal to clean_17; own checks 21 of 21; 52 min 21 s

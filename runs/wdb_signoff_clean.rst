@@ -609,3 +609,29 @@ its drop check reads 1.4726% on VDD at a FIFO macro and 1.7751% on VSS at ``cts_
 CI (``.ci/run``) from a fresh clone of ``d76e6f9`` (clean_17's flow, with one comment of the ECO
 hold script dropped) with an empty HOME passed 31 of 31 steps in 20 minutes 48 seconds, alone on
 the machine. ``make handoff`` in the clean_17 clone wrote 35 views in 72 seconds.
+
+Clean run of the release commit (clean_18)
+------------------------------------------
+
+The same command in a fresh clone of the release commit ``1cfde8c`` (tag ``v1.6``), with the lock
+folder beside it, took 52 minutes 21 seconds. The bank's digests equal release 1.4's again, the
+top's DEF and GDS are byte-identical to clean_17's, and the figures that it recorded equal
+clean_17's (``runs/signoff.csv`` is unchanged in the clone). The own checks passed 21 of 21.
+
+::
+
+  PASS wdb_bank-gds (49 s)
+  PASS wdb_bank-views (6 s)
+  PASS bank-digests (1 s)
+  PASS wdb_top-gds (357 s)
+  PASS wdb_top-views (20 s)
+  PASS signoff-whole-wdb_bank (378 s)
+  PASS signoff-whole-wdb_top (2244 s)
+  PASS rules-final-wdb_bank (1 s)
+  PASS rules-final-wdb_top (7 s)
+  PASS handoff-lef (12 s)
+  PASS own-checks (66 s)
+  ci: 11 passed, 0 failed
+
+  SIGNOFF PASS wdb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS wdb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
